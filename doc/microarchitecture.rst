@@ -1,0 +1,234 @@
+.. ----------------------------------------------------------------------
+.. microarchitecture.rst
+.. Units, pipeline and the interfaces between modules
+.. ----------------------------------------------------------------------
+
+==================================
+Insulator-MVR microarchitecture
+==================================
+
+This document fixes the modules of the RTL, the cycle at which each
+signal between them is valid, and the conventions that every module
+follows. Names of the external ports and formats are those of the
+interface datasheet.
+
+1. Conventions
+==============
+
+- Verilog-2005 with SystemVerilog declarations where they help
+  (``logic`` is not used; ``wire`` and ``reg``). One module per file,
+  file name equal to the module name, under ``rtl/``.
+- Every clocked process uses ``always @(posedge clk)`` with a
+  synchronous, active-high ``rst`` that comes from the domain's reset
+  synchronizer. There is no asynchronous reset anywhere, because ASAP7
+  scan flip-flops have none. Data registers that need no reset have
+  none.
+- Clock gating uses ``mvr_clock_gate`` (section 6) with
+  ``test_enable`` tied to ``scan_en``. A register group that is gated
+  still gets its enable in the data path only where the gate alone does
+  not express it.
+- SRAMs are instantiated only through ``mvr_row_ram``, ``mvr_tag_ram``
+  and ``mvr_setup_ram``.
+- The sizing parameter is ``LANES`` (1 to 4), a parameter of ``mvr``
+  passed down. No other parameter is overridden from outside.
+- No system tasks, ``initial`` blocks, ``translate_off`` or ``ifdef``
+  in ``rtl/``.
+
+2. Pipeline
+===========
+
+Cycle numbers count from the edge E0 at which a hit is accepted. Every
+hit follows the same schedule; a stage that has nothing to do for a
+given hit idles.
+
+======  ==========  ==================================================
+Stage   Cycle       Work
+======  ==========  ==================================================
+I0      edge E0     hit captured in the intake register
+A1      E0 to E1    patch geometry (``mvr_geometry``), row ranges
+A2      E1 to E2    lines, banks, sets, expected tag; drives the SRAM
+                    pins for the first read, which sample at E2
+R3      E2 to E3    first read and tag compare; line register and hit
+                    bit at E3; second reads sample at E3
+R3b     E3 to E4    second read and tag compare; window of the first
+                    line extracted into the window register at E4
+G4      E4 to E5    window extract of the second line and bank select
+                    onto the patch rows; assembly register at E5;
+                    dispatch decision, and the setup macros sample
+                    the slot at E5
+D5      E5 to E6    transport to the lanes; lane input registers take
+                    patch, hit fields and setup record at E6
+======  ==========  ==================================================
+
+The front end starts a hit at most every second cycle, so the banks'
+ports are busy at most at E2 and E3 of one hit while the next one's E2
+is the first one's E4.
+
+3. Patch
+========
+
+The patch of a hit is a grid of 6 x 6 displacements. Patch row r
+(0 to 5) is vertex row b = j - 2 + r and patch column c (0 to 5) is
+vertex column a = i - 2 + c. Entry (r, c) occupies bits
+66r + 11c + 10 to 66r + 11c of the 396-bit patch bus. Entries that the
+hit does not fetch are 0.
+
+4. Modules
+==========
+
+4.1 ``mvr_geometry`` (combinational)
+------------------------------------
+
+From the hit's level, i, j, down and decimate fields it gives, for
+each patch entry (r, c), with bit index 6r + c:
+
+============  ====  ===================================================
+Output        Bits  Meaning
+============  ====  ===================================================
+inside        36    vertex lies in the base triangle
+ring          36    vertex is one of the twelve (inside or not)
+fetch         36    displacement is fetched and the vertex is evaluated
+decimated     36    ring vertex that is decimated (not fetched)
+edge          72    for a decimated entry, 2 bits: 0 edge b = 0,
+                    1 edge a + b = N, 2 edge a = 0
+row_any       6     patch row has a fetched entry
+row_lo        18    3 bits a row: first fetched column
+row_hi        18    3 bits a row: last fetched column
+============  ====  ===================================================
+
+The lanes instantiate the same module.
+
+4.2 ``mvr_addrgen`` (A1 and A2)
+-------------------------------
+
+Inputs are the intake register's hit and its valid. The A1 register
+holds the hit and the geometry outputs. During A2 it drives, for each
+bank k (0 to 7), combinationally from the A1 register:
+
+===============  ====  ==============================================
+Output           Bits  Meaning
+===============  ====  ==============================================
+ag_valid         1     a hit is in A2
+ag_hit           96    the hit, reserved bits cleared
+ag_tag           21    expected tag: {1, triangle[22:3]}
+bank_read        8     bank k has a first read
+bank_set         64    8 bits a bank: set of the first line
+bank_second      8     bank k has a second read (line s + 1)
+bank_set2        64    set of the second line
+bank_prow        24    3 bits a bank: patch row served
+bank_line        16    2 bits a bank: s of the first line
+bank_offset      40    5 bits a bank, signed: a of patch column 0
+                       minus 8s, so entry c of the row is line
+                       position bank_offset + c
+bank_split       24    3 bits a bank: first patch column taken from
+                       the second line (6 when there is none)
+===============  ====  ==============================================
+
+The addrgen holds the hit of A2 for one more cycle for the second
+reads only through the registers of the row cache.
+
+4.3 ``mvr_frontend``
+--------------------
+
+Holds the intake control, the row cache channels (8 data and 8 tag
+macros), the fill register, the setup collector and the two setup
+macros, the parked-hit buffer with its miss requests and fill capture,
+the assembly register, the dispatcher, the tag sweep for reset and
+invalidate, and the outstanding-miss counter. It drives
+``hit_ready``, ``fill_ready``, ``miss_valid`` and ``miss_data``.
+
+Its outputs to the lanes, valid in the cycle before the lane input
+edge:
+
+================  ====  =============================================
+Signal            Bits  Meaning
+================  ====  =============================================
+lane_load         4     one-hot: lane k takes its input at the next
+                        edge
+load_patch        396   patch (section 3)
+load_hit          96    hit fields, reserved bits cleared
+load_record       512   stored setup record, 0 when the slot is not
+                        valid; bits 502:480 hold its triangle ID
+================  ====  =============================================
+
+``lane_free`` (4 bits, from the lanes) in cycle t means that lane k
+can take ``lane_load`` in cycle t + 1. The dispatcher decides in cycle
+t, drives the setup address for the edge that ends t, asserts
+``lane_load`` in t + 1 and does not choose the same lane in t + 1.
+Dispatch is round-robin over free lanes. A complete parked hit goes
+before the hit in the pipeline, which then parks. It also pushes the
+chosen lane number into the result arbiter's order queue
+(``order_push``, ``order_lane``) in cycle t + 1.
+
+Its event outputs to ``mvr_regs`` are one-cycle pulses: ``ev_hit``,
+``ev_miss``, ``ev_mismatch``, ``ev_invalid_slot``, ``ev_setup_error``,
+``ev_hit_reserved``. Its status outputs are ``st_sweep``,
+``st_invalidate`` and ``st_parked``. It takes ``cmd_invalidate``, a
+one-cycle pulse.
+
+4.4 ``mvr_lane``
+----------------
+
+One reconstruction lane. Inputs are ``lane_load`` (its bit) and the
+load buses; outputs ``lane_free``, and a result channel ``out_valid``,
+``out_ready``, ``out_data`` (176 bits). The lane takes 12 cycles per
+hit in its vertex stage and holds a second hit in its back end. Its
+2-entry result buffer stalls the back end when full, and ``lane_free``
+is low unless the lane can take a hit and has room for its result.
+While ``out_ready`` is high the latency from the input edge to
+``out_valid`` is fixed. Its position, difference and normal registers
+are named ``position_q``, ``difference_q`` and ``normal_q`` (slice
+registers, placed by the slice script).
+
+4.5 ``mvr_arbiter``
+-------------------
+
+Holds the order queue of lane numbers (depth 4 per lane) and the
+output register. It takes the oldest lane's result when that lane's
+``out_valid`` is high and drives ``res_valid`` and ``res_data``. It
+pulses ``ev_result`` when a result leaves.
+
+4.6 ``mvr_regs`` and ``mvr_axi``
+--------------------------------
+
+``mvr_regs`` (clk) holds the counters, the error bits and the
+invalidate command's edge detector. ``mvr_axi`` (axi_clk) holds the
+AXI4-Lite protocol logic and the write data. Reads take the register
+value over the synchronous path from ``clk`` to ``axi_clk``; a CONTROL
+write raises a level in ``axi_clk`` for one ``axi_clk`` cycle, which
+``mvr_regs`` turns into one ``clk`` pulse. The ERROR clear works the
+same way with a 4-bit mask.
+
+4.7 ``mvr``
+-----------
+
+The top: ports, the reset synchronizers, ``mvr_addrgen``,
+``mvr_frontend``, ``LANES`` instances of ``mvr_lane`` (generate), the
+arbiter, ``mvr_regs`` and ``mvr_axi``. ``scan_out`` is tied low in the
+RTL.
+
+5. Memory wrappers
+==================
+
+Each wrapper has ports ``clk``, ``enable``, ``write``, ``address``,
+``write_data`` and ``read_data``, and instantiates one macro
+(``fakeram_256x128``, ``fakeram7_256x32`` or ``fakeram7_64x256``) as
+``u_macro``. Read data is valid after the edge at which ``enable`` was
+sampled high with ``write`` low, and holds until the next enabled
+edge. A write replaces the word.
+
+6. Clock gate
+=============
+
+``mvr_clock_gate`` has ports ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``, and instantiates the kit's integrated clock gate
+(``ICGx1_ASAP7_75t_R``) as ``u_cell``. ``enable`` is sampled while
+``clk`` is low, so a register on ``gated_clk`` is written at the edge
+ending a cycle in which ``enable`` was high.
+
+7. Synchronizers
+================
+
+``mvr_sync`` is a two-flip-flop synchronizer with ports ``clk``,
+``d`` and ``q``; ``mvr_reset_sync`` uses it to turn an active-low
+reset input into the domain's active-high synchronous ``rst``.
