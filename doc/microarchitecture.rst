@@ -71,7 +71,8 @@ The patch of a hit is a grid of 6 x 6 displacements. Patch row r
 (0 to 5) is vertex row b = j - 2 + r and patch column c (0 to 5) is
 vertex column a = i - 2 + c. Entry (r, c) occupies bits
 66r + 11c + 10 to 66r + 11c of the 396-bit patch bus. Entries that the
-hit does not fetch are 0.
+hit does not fetch carry whatever the lines hold there, or 0 where no
+line was read, and the lanes ignore them.
 
 4. Modules
 ==========
@@ -85,15 +86,15 @@ each patch entry (r, c), with bit index 6r + c:
 ============  ====  ===================================================
 Output        Bits  Meaning
 ============  ====  ===================================================
-inside        36    vertex lies in the base triangle
+in_triangle   36    vertex lies in the base triangle
 ring          36    vertex is one of the twelve (inside or not)
 fetch         36    displacement is fetched and the vertex is evaluated
 decimated     36    ring vertex that is decimated (not fetched)
-edge          72    for a decimated entry, 2 bits: 0 edge b = 0,
-                    1 edge a + b = N, 2 edge a = 0
+edge_id       72    for a decimated entry, 2 bits: 0 edge b = 0,
+                    1 edge a + b = N, 2 edge a = 0; 0 otherwise
 row_any       6     patch row has a fetched entry
-row_lo        18    3 bits a row: first fetched column
-row_hi        18    3 bits a row: last fetched column
+row_lo        18    3 bits a row: first fetched column (0 if none)
+row_hi        18    3 bits a row: last fetched column (0 if none)
 ============  ====  ===================================================
 
 The lanes instantiate the same module.
