@@ -420,8 +420,9 @@ reaches the core as one pulse. From that pulse the block holds
 front end, no hit is parked and every miss request has been answered.
 It then holds ``fill_ready`` low and clears all tags in 256 cycles.
 STATUS bit 1 is high from the pulse to the end of the sweep. A
-second invalidate written while one runs is merged into it. Setup
-slots are not changed.
+second invalidate written while one runs is merged into it, and one
+written during the reset sweep runs after that sweep. Setup slots are
+not changed.
 
 6. Resets
 =========
