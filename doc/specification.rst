@@ -1,0 +1,250 @@
+.. ----------------------------------------------------------------------
+.. specification.rst
+.. Block specification, floorplan and clocking
+.. ----------------------------------------------------------------------
+
+===============================
+Insulator-MVR specification
+===============================
+
+Insulator-MVR is the displaced micro-mesh vertex and normal
+reconstructor of a ray-tracing GPU's RT core. When traversal reports a
+hit on a displaced micro-triangle, the block gathers the twelve
+micro-vertices that form the one-rings of the triangle's three
+corners, recomputes their displaced positions, builds a normal at each
+corner, and returns the shading normal and texture coordinate
+interpolated at the hit, in binary32. It is hardened as one flat ASAP7
+block (level ``mvr``) at 1.41 GHz, with 18 SRAM macros. The GPU
+carries one block per RT core, 128 in the largest product.
+
+The ports, formats, registers, ordering rules and the bit-exact
+function are given in the Insulator-MVR interface datasheet. The
+modules and the cycle-level interfaces between them are given in the
+Insulator-MVR microarchitecture document. Faults found in the plan and
+their fixes are listed in the Insulator-MVR design review.
+
+1. Targets
+==========
+
+The block's targets are listed below. The sign-off limits hold the
+same figures.
+
+==========================  =============================================
+Item                        Target
+==========================  =============================================
+Core clock ``clk``          709 ps (1.41 GHz) at SS, 0.63 V, 100 C
+Control clock ``axi_clk``   1,418 ps, ``clk`` divided by 2 at the source
+Scan shift                  5 ns on both clock ports
+Uncertainty                 21 ps setup, 8 ps hold
+On-chip variation           5% early and late; 10% on the SRAM macros
+Sustained rate              one hit every 4 cycles on resident rows
+Gather latency              at most 7 cycles from acceptance to the lane
+                            input registers for a qualifying hit
+Size                        about 76,000 placed instances, 18 macros
+Vt mix                      SLVT at most 32% of cells, LVT unrestricted
+Outline                     2:1, long edge south, 63% starting utilization
+Routing                     signals on M1 to M7, M8 and M9 power only
+Static IR drop              2.5% per rail
+Scan                        full scan, 16 chains
+==========================  =============================================
+
+2. Units and data flow
+======================
+
+A hit enters on the south edge, its lines are read from the row cache
+in the north-west, the windows are gathered at the east end of the
+strip under the banks, and the lanes in the east reconstruct the
+result, which leaves again on the south edge. The units are listed
+below in the order a hit passes through them.
+
+======================  ==================================================
+Unit                    Job
+======================  ==================================================
+Hit intake              accepts at most one hit every second cycle
+Address generator       patch geometry, row lines, banks, sets, tags
+Row cache               8 direct-mapped banks of 256 lines (data and
+                        tag macro each), fill writes, tag sweep
+Parked-hit buffer       4 hits waiting for lines or for a lane, miss
+                        requests, window capture from fills
+Setup buffer            64 records of 512 bits in two 64x256 macros
+Gather network          window extract in each bank channel, bank
+                        select onto the patch rows, assembly register
+Reconstruction lanes    ``LANES`` lanes (planned 3), 12 cycles per hit
+Result arbiter          drains the lanes in dispatch order
+Control                 AXI4-Lite in ``axi_clk``, counters in ``clk``
+======================  ==================================================
+
+A row line is one row of one level-3 subtriangle column of a base
+triangle: nine 11-bit displacements in a 128-bit word. Lines are
+banked by their row (bank = row mod 8), so the up to six rows that a
+hit needs fall in distinct banks. A row window that crosses from one
+line to the next needs a second read of the same bank.
+
+3. Pipeline and latency
+=======================
+
+Every hit follows one schedule, counted from the edge E0 at which it
+is accepted. The SRAM read and the tag compare share one cycle, and
+bank select with window extract takes the next.
+
+=====  ==========  ====================================================
+Stage  Cycle       Work
+=====  ==========  ====================================================
+I0     edge E0     intake register
+A1     E0 to E1    patch geometry and row ranges
+A2     E1 to E2    lines, banks, sets and tag; first reads sample at E2
+R3     E2 to E3    first read and tag compare; second reads sample at E3
+R3b    E3 to E4    second read and tag compare; first window extracted
+G4     E4 to E5    second window extracted, bank select, assembly
+                   register; dispatch decision; setup macros sample
+D5     E5 to E6    transport; lane input registers at E6
+=====  ==========  ====================================================
+
+A qualifying hit, one whose lines are all resident when its tags are
+read and which finds a lane free at dispatch, reaches its lane's input
+registers at E6, one cycle inside the 7-cycle bound. The schedule is
+the same with or without second reads, so a seam hit is not slower.
+
+The front end can start a hit every second cycle, and three lanes need
+one every four, so the lanes set the sustained rate. A hit that finds
+no free lane waits in the parked-hit buffer, which the dispatcher
+serves ahead of the pipeline to keep results in acceptance order.
+
+4. Memories
+===========
+
+The 18 macros are the kit's fakeram views, each behind a wrapper in
+the RTL. Their views carry only a typical timing model, so sign-off
+derates them by 10%, and the plan budgets 330 ps of clock to output at
+SS (1.5 times the typical 218 ps). Figures that rest on these views
+are estimates.
+
+======================  =====  ================  ==================
+Use                     Count  Macro             Size (um)
+======================  =====  ================  ==================
+Row data                8      fakeram_256x128   16.72 x 84.0
+Row tags                8      fakeram7_256x32   8.36 x 42.0
+Setup records           2      fakeram7_64x256   33.25 x 46.8
+======================  =====  ================  ==================
+
+The kit's simulation models OR a write into the old word and one of
+them ships none, so the project has its own models, in which a write
+replaces the word and read data holds while the macro is not enabled.
+For IR analysis each data macro draws 5 mW and each tag or setup macro
+2 mW; these are estimates, since the macros carry no power data.
+
+5. Clocks, resets and modes
+===========================
+
+``clk`` is the core clock. ``axi_clk`` is ``clk`` divided by two at
+the clock source, rising with every second ``clk`` edge, and enters on
+its own port. The constraints declare it as a clock generated from
+``clk``, so every path between the two domains is timed as a
+single-cycle synchronous path and needs no synchronizer. The
+``axi_clk`` tree is built to the ``clk`` insertion delay at the
+crossing registers. Only the AXI4-Lite protocol logic and its write
+data live in ``axi_clk``.
+
+Each domain has its own reset input, synchronized by two flip-flops in
+its domain and then applied synchronously, because ASAP7 scan
+flip-flops have no asynchronous reset. The interface datasheet states
+the edge at which each reset takes effect and what it clears.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports
+run at 5 ns from the tester and ``scan_en`` is held at 1.
+
+6. Floorplan
+============
+
+The outline is fixed from the planned size at 63% utilization, macros
+included. The table gives the first estimate, which the first
+synthesis count replaces (section 9).
+
+===========================================  ==============
+Item                                         Area (um2)
+===========================================  ==============
+8 data macros                                11,236
+8 tag macros                                 2,809
+2 setup macros                               3,112
+16,000 scan flip-flops at 0.365 um2          5,840
+60,000 other cells at 0.10 um2, taps incl.   6,000
+Total                                        about 29,000
+Core at 63%                                  about 46,000
+===========================================  ==============
+
+At 2:1 this gives a core of about 303 x 152 um. The macros stay in R0
+or MY, because all their pins lie on one vertical edge on M4.
+
+- The bank columns stand along the north edge in the west part. Each
+  column is a data macro with its tag macro directly south of it
+  (126 um tall). Columns are paired and mirrored about a 12 um channel
+  that holds both banks' address drivers, line registers and window
+  extractors. The bank row is about 182 um wide and starts about
+  10 um from the west edge.
+- The strip of about 26 um under the banks holds the fill register,
+  the parked-hit buffer, the intake and the address generator. The
+  bank select and the assembly register sit at its east end, next to
+  the lanes.
+- The setup macros sit side by side at the north-east corner, facing a
+  shared channel, directly above the lanes.
+- The lanes fill the east region under the setup macros, each in its
+  own rectangle with the slice grid of its position, difference and
+  normal registers. The result arbiter sits at the south-east, over the
+  result pins.
+- The AXI4-Lite logic uses the margin west of the banks.
+
+The hit, fill, miss and result buses sit on the south edge in the
+traversal unit's pin order, from west to east: fill, miss, hit,
+result, with the bits of a bus in index order and its valid and ready
+beside it. Control, clocks, resets and scan sit on the west edge.
+
+The longest G4 route runs from the westmost bank channel to the
+assembly register, about 250 um. At about 0.8 ps/um buffered it costs
+about 200 ps of the 688 ps that remain after uncertainty, and it
+carries only windows (eight of 66 bits) rather than whole lines.
+
+7. Power, clock tree and scan
+=============================
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid is
+M1 rails with straps on M5 to M9. Over the macros, M5 straps join
+their M4 supply pins and M6 and M7 straps continue the grid with vias
+at every crossing, because M5 alone cannot carry a bank column's
+current within the drop limit. The block's supply pins are its M9
+straps.
+
+The clock root enters on the west edge, and the SRAM clock pins hang
+on the register tree. Clock gates are instances of the kit's ICG cell
+behind a wrapper, with ``scan_en`` on the test enable, and gate each
+lane and each pipeline register group.
+
+Every flip-flop is a scan flip-flop in 16 balanced chains, stitched by
+location after global placement. A chain that crosses from ``axi_clk``
+to ``clk`` gets a lockup latch. A placement script fixes each lane's
+position, difference and normal flip-flops on a grid before global
+placement, one column a bit and one row group a register, and follows
+``LANES``.
+
+8. Verification
+===============
+
+The reference model implements the function of the interface
+datasheet bit for bit and generates the testbench's cases. It also
+enumerates every micro-triangle of every level and decimation pattern.
+
+The self-checking testbench drives the block's ports only and compares
+every result with the model's. Its runs are listed in the testbench
+itself and in the run table of the README.
+
+9. Sizing
+=========
+
+``LANES`` is the sizing parameter, accepted from 1 to 4 and planned at
+3. Each lane spends 12 cycles per hit, so the sustained rate is
+``LANES``/12 hits per cycle.
+
+10. Sign-off
+============
+
+The block is flat, so the sign-off command's timing is the flat
+timing; no separate flat-timing script is needed.
