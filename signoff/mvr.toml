@@ -15,7 +15,7 @@ related_clocks = [["clk", "axi_clk"]]
 # ----------------------------------------------------------------------
 
 [files]
-synth = "build/mvr/synth/mvr_synth.v"
+synth = "build/mvr/synth.v"
 def   = "build/mvr/final.def"
 gds   = "build/mvr/final.gds"
 

@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------
+# config.tcl
+# Flow settings by stage
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------
+
+set design      mvr
+set lanes       [expr {[info exists ::env(LANES)] ? $::env(LANES) : 3}]
+set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set build_dir   [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set rtl_files   [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [lsort [glob rtl/*.v]]}]
+
+set flow_home   [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform    $flow_home/platforms/asap7
+set lib_dir     $platform/lib/NLDM
+set lef_dir     $platform/lef
+
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+
+# The first flavour gives the flops and clock buffers. RVT is read only for
+# the clock gate that the RTL instantiates.
+set flavours    {L SL}
+set flavour_lib {L LVT SL SLVT R RVT}
+
+set slow_libs {}
+foreach flavour $flavours {
+    set vt [dict get $flavour_lib $flavour]
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavour {L SL R} { string cat $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+
+set sdc_func  constraints/mvr_func.sdc
+set sdc_shift constraints/mvr_shift.sdc
+
+# The kit gives M8 and M9 no resistance.
+set wire_rc_layers {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# The kit's fractional drives (x1p*, xp*) stay out, as in the stock
+# platform. Flops are LVT cells of the DFFHQN family, whose scan twins
+# are SDFH.
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF*_ASAP7_75t_SL
+    SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set site              asap7sc7p5t
+set row_height        0.270
+set site_width        0.054
+set utilization       0.63
+set aspect            2.0
+set core_margin       1.08
+
+set tap_cell          TAPCELL_ASAP7_75t_L
+set tap_distance      25
+
+set bank_west         14.0
+set bank_channel      12.0
+set setup_channel     10.0
+set macro_halo        0.54
+set channel_density   60
+
+set signal_layers     {M2 M7}
+set clock_layers      {M4 M7}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set south_pin_layer   M5
+set west_pin_layer    M4
+set pin_depth         0.240
+set pin_corner_space  4.0
+set south_buses       {fill miss hit res}
+set west_groups       {s_axi clk axi_clk rst_n axi_rst_n scan}
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set power_net   VDD
+set ground_net  VSS
+
+#                     layer  width  pitch  offset
+set strap_plan {
+                      M5     0.12   5.40   1.50
+                      M6     0.288  6.40   1.60
+                      M7     0.544  12.80  3.20
+                      M8     1.60   25.60  6.40
+                      M9     1.60   25.60  6.40
+}
+set supply_pin_layer M9
+
+# Wider cut pitches for the via arrays between M6 and M7 and between M8
+# and M9, whose stock spacing the rule deck refuses.
+set cut_pitch {M6 0.078 M8 0.114}
+
+# ----------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------
+
+set lane_instance    u_lane
+set slice_registers  {position_q difference_q normal_q}
+set lane_west_space  8.0
+set lane_south_space 6.0
+set lane_north_space 2.0
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains      16
+set scan_twins       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_cell      DLLx1_ASAP7_75t_L
+set scan_out_buffer  BUFx2_ASAP7_75t_L
+set sync_first_stage *.u_sync.first_q*
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
+    ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+}
+set place_density    0.70
+set setup_margin     0
+set slvt_share_max   0.32
