@@ -50,6 +50,7 @@ $(foreach stage,$(filter-out synth,$(STAGES)),\
 # ----------------------------------------------------------------------
 
 include tools/flow.mk
+include ci.mk
 
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
