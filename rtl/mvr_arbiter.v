@@ -1,0 +1,113 @@
+// ----------------------------------------------------------------------
+// mvr_arbiter.v
+// Lane results in dispatch order to the result port
+// ----------------------------------------------------------------------
+
+module mvr_arbiter #(
+    parameter LANES = 3
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+
+    input  wire         order_push,
+    input  wire [1:0]   order_lane,
+
+    input  wire [3:0]   out_valid,
+    output wire [3:0]   out_ready,
+    input  wire [703:0] out_data,
+
+    output reg          res_valid,
+    input  wire         res_ready,
+    output wire [175:0] res_data,
+
+    output reg          ev_result
+);
+
+    // A lane holds at most four hits that have not left, so the queue
+    // never holds more than 4 * LANES lane numbers.
+    localparam DEPTH = 4 * LANES;
+
+    // ------------------------------------------------------------------
+    // Order queue
+    // ------------------------------------------------------------------
+
+    reg [3:0]         head_q;
+    reg [3:0]         tail_q;
+    reg [4:0]         count_q;
+    reg [2*DEPTH-1:0] lane_q;
+
+    wire [1:0] oldest  = lane_q[2*head_q +: 2];
+    wire       waiting = count_q != 5'd0;
+
+    wire [3:0] head_next = (head_q == DEPTH - 1) ? 4'd0 : head_q + 4'd1;
+    wire [3:0] tail_next = (tail_q == DEPTH - 1) ? 4'd0 : tail_q + 4'd1;
+
+    // ------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------
+
+    wire load = ~res_valid | res_ready;
+    wire take = waiting & out_valid[oldest] & load;
+
+    assign out_ready = {4{waiting & load}} & (4'd1 << oldest);
+
+    wire         result_clk;
+    reg  [175:0] result_q;
+
+    mvr_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        result_q <= out_data[176*oldest +: 176];
+    end
+
+    assign res_data = result_q;
+
+    // ------------------------------------------------------------------
+    // Queue and port control
+    // ------------------------------------------------------------------
+
+    genvar k;
+    generate
+        for (k = 0; k < DEPTH; k = k + 1) begin : g_slot
+            wire slot_clk;
+
+            mvr_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (order_push & (tail_q == k)),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                lane_q[2*k +: 2] <= order_lane;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            head_q    <= 4'd0;
+            tail_q    <= 4'd0;
+            count_q   <= 5'd0;
+            res_valid <= 1'b0;
+            ev_result <= 1'b0;
+        end else begin
+            if (take) begin
+                head_q <= head_next;
+            end
+            if (order_push) begin
+                tail_q <= tail_next;
+            end
+            count_q   <= count_q + {4'd0, order_push} - {4'd0, take};
+            res_valid <= take | (res_valid & ~res_ready);
+            ev_result <= res_valid & res_ready;
+        end
+    end
+
+endmodule
