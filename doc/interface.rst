@@ -428,11 +428,14 @@ not changed.
 =========
 
 Each reset input is synchronized by two flip-flops in its own domain
-and then acts synchronously. Counting the first rising edge of the
-domain's clock at which the reset input is sampled low as R0, the
-reset takes effect at R2. A transfer of that domain whose handshake
-completes at or before R2 is discarded. From R2 every ready and valid
-output of the domain is low until the domain is ready again.
+and then acts synchronously. R0 is the first rising edge of the
+domain's clock at which the reset input is sampled low. A control
+reset takes effect at R2 and a core reset at R3. The core waits one
+edge more so that the AXI4-Lite readies, which change only at
+``axi_clk`` edges, are low by then. A transfer of the domain whose
+handshake completes at or before that edge is discarded. After it,
+every ready and valid output of the domain is low until the domain is
+ready again.
 
 A core reset (``rst_n``) empties the pipeline, the parked hits, the
 lanes and the result path, clears the slot valid bits, the error bits
@@ -441,9 +444,16 @@ starts at the first edge after ``rst_n`` is released through its
 synchronizer. ``hit_ready`` and ``fill_ready`` stay low until the sweep
 ends, and STATUS bit 0 is high during it. Miss requests that were sent
 before the reset may still be answered; such fills are accepted after
-the sweep and written as ordinary fills. While the core is in reset
-and until its sweep begins, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low; responses already owed are completed.
+the sweep and written as ordinary fills.
+
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the
+first ``axi_clk`` edge after R1 of a core reset, which is R2 or R3,
+and stay low until the core's sweep begins. An AXI4-Lite transfer
+accepted at or before that edge reaches the core at or before R3 and
+is discarded with the rest. Responses already owed are completed.
+``hit_ready`` and ``fill_ready`` are high again 259 cycles after the
+first ``clk`` edge at which ``rst_n`` is sampled high, once the
+256-cycle sweep has ended.
 
 A control reset (``axi_rst_n``) returns the AXI4-Lite port to idle and
 drops any transfer in progress. It does not touch the counters, the

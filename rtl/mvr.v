@@ -54,14 +54,22 @@ module mvr #(
     // Resets
     // ------------------------------------------------------------------
 
-    wire rst;
+    wire reset_request;
+    reg  rst;
     wire axi_rst;
 
     mvr_reset_sync u_core_reset (
         .clk   (clk),
         .rst_n (rst_n),
-        .rst   (rst)
+        .rst   (reset_request)
     );
+
+    // The core enters reset one edge after its synchronizer, at R3, so that
+    // the AXI4-Lite readies, which move only at axi_clk edges, are closed by
+    // then whichever clk edge R2 falls on.
+    always @(posedge clk) begin
+        rst <= reset_request;
+    end
 
     mvr_reset_sync u_axi_reset (
         .clk   (axi_clk),
@@ -268,6 +276,7 @@ module mvr #(
         .st_invalidate   (st_invalidate),
         .st_parked       (st_parked),
         .cmd_invalidate  (cmd_invalidate),
+        .reset_request   (reset_request),
         .core_up         (core_up),
         .control_write   (control_write),
         .error_clear     (error_clear),

@@ -23,6 +23,7 @@ module mvr_regs #(
     input  wire        st_parked,
 
     output reg         cmd_invalidate,
+    input  wire        reset_request,
     output wire        core_up,
 
     input  wire        control_write,
@@ -72,7 +73,9 @@ module mvr_regs #(
         end
     end
 
-    assign core_up = ~rst;
+    // The AXI4-Lite side closes its readies on the request, a clk edge
+    // before the core enters reset, and opens them only once both are low.
+    assign core_up = ~rst & ~reset_request;
 
     // ------------------------------------------------------------------
     // Error bits
