@@ -5,7 +5,7 @@
 
 SIGNOFF_OUT  := build/signoff
 CI_THREADS   := 8
-CI_FUNCTION  := lock,design,bench
+CI_FUNCTION  := lock,design,bench,mutants
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-slack
 

@@ -156,9 +156,8 @@ run at 5 ns from the tester and ``scan_en`` is held at 1.
 6. Floorplan
 ============
 
-The outline is fixed from the planned size at 63% utilization, macros
-included. The table gives the first estimate, which the first
-synthesis count replaces (section 9).
+The outline is fixed from the size at 63% utilization, macros
+included. The table gives the plan's first estimate.
 
 ===========================================  ==============
 Item                                         Area (um2)
@@ -172,8 +171,12 @@ Total                                        about 29,000
 Core at 63%                                  about 46,000
 ===========================================  ==============
 
-At 2:1 this gives a core of about 303 x 152 um. The macros stay in R0
-or MY, because all their pins lie on one vertical edge on M4.
+At 2:1 this gives a core of about 303 x 152 um. The first synthesis
+of the full RTL replaced it (section 9): with 22,095 flip-flops counted
+at their scan twins' area and the tap cells added, the cells take
+15,515 um2 and the macros 17,157 um2, which at 63% gives a core of
+323.46 x 161.73 um and a die of 325.62 x 163.89 um. The macros stay in
+R0 or MY, because all their pins lie on one vertical edge on M4.
 
 - The bank columns stand along the north edge in the west part. Each
   column is a data macro with its tag macro directly south of it
@@ -241,7 +244,25 @@ itself and in the run table of the README.
 
 ``LANES`` is the sizing parameter, accepted from 1 to 4 and planned at
 3. Each lane spends 12 cycles per hit, so the sustained rate is
-``LANES``/12 hits per cycle.
+``LANES``/12 hits per cycle. The first synthesis of the full RTL at the
+slow corner gave the counts below (run record "trial synthesis
+counts").
+
+=====  ========  ==========  ==================
+LANES  Cells     Flip-flops  Hits per cycle
+=====  ========  ==========  ==================
+1      44,959    11,597      1/12
+2      65,802    16,873      1/6
+3      87,638    22,095      1/4
+4      104,908   27,424      1/3
+=====  ========  ==========  ==================
+
+``LANES`` is 3. The planned size of about 76,000 placed instances lies
+between two and three lanes, but only three lanes give the required
+rate of one hit every 4 cycles. At three lanes the placed design holds
+93,369 instances with taps, about 23% above the plan's estimate,
+because the lanes' registers bring 22,095 flip-flops against the
+16,000 planned.
 
 10. Sign-off
 ============
