@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Layout netlist, Vt share and clock tree checks
+# ----------------------------------------------------------------------
+
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+VT_INPUT   ?= $(BUILD_DIR)/place.def
+CLOCK_DEF  ?= $(BUILD_DIR)/cts.def
+
+.PHONY: vt-check clock-report
+
+# Netlist of a layout stage, written from its DEF
+$(CHECKS_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@NETLIST_DEF=$(BUILD_DIR)/$*.def NETLIST_OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl \
+	    > $(CHECKS_DIR)/$*_netlist.log 2>&1 || \
+	    { echo "write_netlist: FAIL, see $(CHECKS_DIR)/$*_netlist.log"; rm -f $@; exit 1; }
+	@grep '^write_netlist:' $(CHECKS_DIR)/$*_netlist.log
+
+# A DEF comes with its stage's database, which make knows how to build.
+vt-check: $(patsubst %.def,%.odb,$(VT_INPUT))
+	@mkdir -p $(CHECKS_DIR)
+	@VT_INPUT=$(VT_INPUT) openroad -no_init -exit scripts/vt_share.tcl > $(CHECKS_DIR)/vt.log 2>&1; \
+	    status=$$?; \
+	    grep '^vt_share:' $(CHECKS_DIR)/vt.log; \
+	    if [ $$status -ne 0 ]; then echo "vt-check: FAIL, see $(CHECKS_DIR)/vt.log"; exit 1; fi
+
+# The clock tree's layout is read as it is, and a missing one fails.
+clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/clock.rpt
+	@CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT=$(CHECKS_DIR)/clock.rpt \
+	    openroad -no_init -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(clock_report:|clock |clk |axi_clk )' $(CHECKS_DIR)/clock.log; \
+	    if [ $$status -ne 0 ]; then echo "clock-report: FAIL, see $(CHECKS_DIR)/clock.log"; exit 1; fi
