@@ -7,6 +7,7 @@
     "rtl/mvr_axi.v",
     "rtl/mvr_bank_channel.v",
     "rtl/mvr_base_unit.v",
+    "rtl/mvr_booth_encode.v",
     "rtl/mvr_booth_rows.v",
     "rtl/mvr_carry_save.v",
     "rtl/mvr_clock_gate.v",

@@ -324,7 +324,10 @@ resident rows is one hit every 4 cycles.
 A hit qualifies for the gather bound when every row line it needs is
 resident when its tags are read, and a lane is free when it reaches
 dispatch. Such a hit reaches its lane's input registers 6 cycles after
-the edge at which it is accepted, and never more than 7.
+the edge at which it is accepted, and never more than 7. The lane's
+latency is fixed while ``res_ready`` is high, so when no earlier result
+is waiting, the result of a qualifying hit is valid at the result port
+50 cycles after the edge at which the hit was accepted.
 
 4.3 Row lines and fills
 -----------------------

@@ -173,11 +173,13 @@ one-cycle pulse.
 One reconstruction lane. Inputs are ``lane_load`` (its bit) and the
 load buses; outputs ``lane_free``, and a result channel ``out_valid``,
 ``out_ready``, ``out_data`` (176 bits). The lane takes 12 cycles per
-hit in its vertex stage and holds a second hit in its back end. Its
-2-entry result buffer stalls the back end when full, and ``lane_free``
-is low unless the lane can take a hit and has room for its result.
-While ``out_ready`` is high the latency from the input edge to
-``out_valid`` is fixed. Its position, difference and normal registers
+hit in its vertex stage and is pipelined 42 cycles deep, so it holds
+up to four hits that have been loaded and not yet taken. When a result
+is due and its 2-entry result buffer is full, the whole lane holds.
+``lane_free`` is high when the lane holds at most three such hits and
+none is in its first 10 cycles, which allows a load every 12 cycles.
+While ``out_ready`` is high the latency from the input edge to the
+first cycle of ``out_valid`` is 42 cycles. Its position, difference and normal registers
 are named ``position_q``, ``difference_q`` and ``normal_q`` (slice
 registers, placed by the slice script).
 
@@ -185,9 +187,11 @@ registers, placed by the slice script).
 -------------------
 
 Holds the order queue of lane numbers (depth 4 per lane) and the
-output register. It takes the oldest lane's result when that lane's
-``out_valid`` is high and drives ``res_valid`` and ``res_data``. It
-pulses ``ev_result`` when a result leaves.
+output register. It takes the oldest lane's result into the output
+register when that register is empty and the lane's ``out_valid`` is
+high, so at most one result leaves every two cycles, which is twice the
+rate of four lanes. It drives ``res_valid`` and ``res_data`` from the
+register and pulses ``ev_result`` one cycle after a result leaves.
 
 4.6 ``mvr_regs`` and ``mvr_axi``
 --------------------------------

@@ -233,7 +233,26 @@ placement, one column a bit and one row group a register, and follows
 
 The reference model implements the function of the interface
 datasheet bit for bit and generates the testbench's cases. It also
-enumerates every micro-triangle of every level and decimation pattern.
+enumerates every micro-triangle of levels 0 to 5, in both
+orientations and with each of the 8 decimation patterns (10,920 hits).
+The largest figures per hit are listed below, from the enumeration
+script of the model.
+
+================================  =======  ===============================
+Figure per hit                    Largest  Example (level, orientation,
+                                           i, j, decimation flags)
+================================  =======  ===============================
+Vertex evaluations                12       2, up, 1, 1, 000
+Row lines                         6        4, up, 7, 1, 000
+Reads in one bank                 2        4, up, 7, 0, 000
+Rows spanned                      5        2, up, 0, 1, 100
+Fetched vertices outside the 12   3        2, up, 1, 1, 011
+Decimated vertices                6        2, up, 1, 1, 111
+================================  =======  ===============================
+
+No hit needs more than the 12 evaluation slots of a lane or more than
+the two reads a bank can give in one hit's schedule, and every fetched
+vertex lies in the 6 x 6 patch. 8,002 hits need all 12 slots.
 
 The self-checking testbench drives the block's ports only and compares
 every result with the model's. Its runs are listed in the testbench

@@ -26,28 +26,52 @@ module mvr_arbiter #(
 
     // A lane holds at most four hits that have not left, so the queue
     // never holds more than 4 * LANES lane numbers.
-    localparam DEPTH = 4 * LANES;
+    localparam integer DEPTH = 4 * LANES;
 
     // ------------------------------------------------------------------
     // Order queue
     // ------------------------------------------------------------------
 
-    reg [3:0]         head_q;
-    reg [3:0]         tail_q;
-    reg [4:0]         count_q;
-    reg [2*DEPTH-1:0] lane_q;
+    reg  [3:0]         head_q;
+    reg  [3:0]         tail_q;
+    reg  [4:0]         count_q;
+    wire [2*DEPTH-1:0] queue;
 
-    wire [1:0] oldest  = lane_q[2*head_q +: 2];
-    wire       waiting = count_q != 5'd0;
+    genvar k;
+    generate
+        for (k = 0; k < DEPTH; k = k + 1) begin : g_slot
+            wire      slot_clk;
+            reg [1:0] lane_q;
 
-    wire [3:0] head_next = (head_q == DEPTH - 1) ? 4'd0 : head_q + 4'd1;
-    wire [3:0] tail_next = (tail_q == DEPTH - 1) ? 4'd0 : tail_q + 4'd1;
+            mvr_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (order_push & ({28'd0, tail_q} == k)),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                lane_q <= order_lane;
+            end
+
+            assign queue[2*k +: 2] = lane_q;
+        end
+    endgenerate
+
+    wire [1:0] oldest    = queue[2*head_q +: 2];
+    wire       waiting   = count_q != 5'd0;
+    wire       head_last = {28'd0, head_q} == DEPTH - 1;
+    wire       tail_last = {28'd0, tail_q} == DEPTH - 1;
 
     // ------------------------------------------------------------------
     // Output register
     // ------------------------------------------------------------------
 
-    wire load = ~res_valid | res_ready;
+    // A result is taken only into an empty output register, so res_ready,
+    // which arrives late from outside, reaches no lane. The port then
+    // carries at most one result every second cycle, twice the rate of
+    // four lanes.
+    wire load = ~res_valid;
     wire take = waiting & out_valid[oldest] & load;
 
     assign out_ready = {4{waiting & load}} & (4'd1 << oldest);
@@ -72,24 +96,7 @@ module mvr_arbiter #(
     // Queue and port control
     // ------------------------------------------------------------------
 
-    genvar k;
-    generate
-        for (k = 0; k < DEPTH; k = k + 1) begin : g_slot
-            wire slot_clk;
-
-            mvr_clock_gate u_slot_gate (
-                .clk         (clk),
-                .enable      (order_push & (tail_q == k)),
-                .test_enable (scan_en),
-                .gated_clk   (slot_clk)
-            );
-
-            always @(posedge slot_clk) begin
-                lane_q[2*k +: 2] <= order_lane;
-            end
-        end
-    endgenerate
-
+    // ev_result is registered, one cycle after the transfer
     always @(posedge clk) begin
         if (rst) begin
             head_q    <= 4'd0;
@@ -99,10 +106,10 @@ module mvr_arbiter #(
             ev_result <= 1'b0;
         end else begin
             if (take) begin
-                head_q <= head_next;
+                head_q <= head_last ? 4'd0 : head_q + 4'd1;
             end
             if (order_push) begin
-                tail_q <= tail_next;
+                tail_q <= tail_last ? 4'd0 : tail_q + 4'd1;
             end
             count_q   <= count_q + {4'd0, order_push} - {4'd0, take};
             res_valid <= take | (res_valid & ~res_ready);

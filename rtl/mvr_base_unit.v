@@ -31,18 +31,19 @@ module mvr_base_unit (
     output wire [119:0] texture
 );
 
-    // A channel value at patch entry (r, c), scaled by 2^(5 - n), is
-    //   S = base + (c - cr) * column + (r - rr) * row
-    // with column = (V1 - V0) << (5 - n), row = (V2 - V0) << (5 - n) and
-    // (cr, rr) the reference entry, and the interpolated value is S >>> 5.
-    // The base is V0 * 32 + column * a + row * b at the reference vertex
-    // (a, b). Directions keep 25 bits of S and positions 22, which is
-    // what the low 17 bits of a displaced position need.
+    // The vertex units form a channel value at patch entry (r, c) as
+    //   S = base + (c - cr) * column + (r - rr) * row,  value = S >>> 5
+    // with column = (V1 - V0) << (5 - n), row = (V2 - V0) << (5 - n),
+    // (cr, rr) the reference entry, and base = V0 * 32 + column * a +
+    // row * b at its vertex (a, b). This unit forms the three constants
+    // once per hit, and the texture coordinate of each corner the same
+    // way. Directions keep 25 bits of S, positions the 22 that the low 17
+    // bits of a displaced position need.
     //
-    // One channel starts a cycle: phases 0 to 5 take Dx, Px, Dy, Py, Dz
-    // and Pz, phases 6 to 11 the corners TA, TB, TC of u and then of v.
-    // A channel's constants are written at the end of its phase + 2,
-    // exactly when the previous hit has made its last use of them.
+    // Phases 0 to 5 start Dx, Px, Dy, Py, Dz and Pz, phases 6 to 11 the
+    // corners TA, TB, TC of u and then of v. A channel's constants are
+    // written at the end of its phase + 2, the phase in which the
+    // previous hit makes its last use of them.
 
     // ------------------------------------------------------------------
     // Stage 1: channel select and steps
@@ -99,12 +100,12 @@ module mvr_base_unit (
     wire [24:0] row_now     = {{4{row_diff[20]}}, row_diff} << scale_shift;
 
     wire        stage1_clk;
-    reg  [24:0] column1_q;
-    reg  [24:0] row1_q;
-    reg  [19:0] vertex1_q;
-    reg  [1:0]  corner1_q;
-    reg  [4:0]  i1_q;
-    reg  [4:0]  j1_q;
+    reg  [24:0] column_step_q;
+    reg  [24:0] row_step_q;
+    reg  [19:0] base_vertex_q;
+    reg  [1:0]  corner_q;
+    reg  [4:0]  hit_i_q;
+    reg  [4:0]  hit_j_q;
 
     mvr_clock_gate u_stage1_gate (
         .clk         (clk),
@@ -114,12 +115,12 @@ module mvr_base_unit (
     );
 
     always @(posedge stage1_clk) begin
-        column1_q <= column_now;
-        row1_q    <= row_now;
-        vertex1_q <= vertex0;
-        corner1_q <= corner_step;
-        i1_q      <= i;
-        j1_q      <= j;
+        column_step_q <= column_now;
+        row_step_q    <= row_now;
+        base_vertex_q <= vertex0;
+        corner_q      <= corner_step;
+        hit_i_q       <= i;
+        hit_j_q       <= j;
     end
 
     // ------------------------------------------------------------------
@@ -129,7 +130,7 @@ module mvr_base_unit (
     // Booth digits of the 5-bit coordinates, three each
     function [24:0] booth_term;
         input [2:0]  group;
-        input [24:0] value;
+        input [24:0] step;
         reg          one;
         reg          two;
         reg          negative;
@@ -138,7 +139,7 @@ module mvr_base_unit (
             one        = group[1] ^ group[0];
             two        = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
             negative   = group[2] & ~(group[1] & group[0]);
-            picked     = ({25{one}} & value) | ({25{two}} & {value[23:0], 1'b0});
+            picked     = ({25{one}} & step) | ({25{two}} & {step[23:0], 1'b0});
             booth_term = picked ^ {25{negative}};
         end
     endfunction
@@ -150,37 +151,49 @@ module mvr_base_unit (
         end
     endfunction
 
-    wire [1:0] steps = (|phase[6:1]) ? shift_ref : corner1_q;
+    wire [1:0] steps = (|phase[6:1]) ? shift_ref : corner_q;
 
-    wire [2:0] i_group0 = {i1_q[1:0], 1'b0};
-    wire [2:0] i_group1 = i1_q[3:1];
-    wire [2:0] i_group2 = {1'b0, i1_q[4:3]};
-    wire [2:0] j_group0 = {j1_q[1:0], 1'b0};
-    wire [2:0] j_group1 = j1_q[3:1];
-    wire [2:0] j_group2 = {1'b0, j1_q[4:3]};
+    wire [2:0] i_group0 = {hit_i_q[1:0], 1'b0};
+    wire [2:0] i_group1 = hit_i_q[3:1];
+    wire [2:0] i_group2 = {1'b0, hit_i_q[4:3]};
+    wire [2:0] j_group0 = {hit_j_q[1:0], 1'b0};
+    wire [2:0] j_group1 = hit_j_q[3:1];
+    wire [2:0] j_group2 = {1'b0, hit_j_q[4:3]};
 
-    wire [24:0] i_negatives = {20'd0, booth_negative(i_group2), 1'b0, booth_negative(i_group1),
-                               1'b0, booth_negative(i_group0)};
-    wire [24:0] j_negatives = {20'd0, booth_negative(j_group2), 1'b0, booth_negative(j_group1),
-                               1'b0, booth_negative(j_group0)};
+    // The negation bit of a digit goes into a free low bit of the next
+    // row; the top digit of an unsigned coordinate is never negative.
+    wire [24:0] i_row0 = booth_term(i_group0, column_step_q);
+    wire [24:0] i_row1 = (booth_term(i_group1, column_step_q) << 2) | {24'd0, booth_negative(i_group0)};
+    wire [24:0] i_row2 = (booth_term(i_group2, column_step_q) << 4) | {22'd0, booth_negative(i_group1), 2'd0};
+    wire [24:0] j_row0 = booth_term(j_group0, row_step_q);
+    wire [24:0] j_row1 = (booth_term(j_group1, row_step_q) << 2) | {24'd0, booth_negative(j_group0)};
+    wire [24:0] j_row2 = (booth_term(j_group2, row_step_q) << 4) | {22'd0, booth_negative(j_group1), 2'd0};
 
-    wire [24:0] column_part = {vertex1_q, 5'd0}
-                              + booth_term(i_group0, column1_q)
-                              + (booth_term(i_group1, column1_q) << 2)
-                              + (booth_term(i_group2, column1_q) << 4)
-                              + ({25{steps[0]}} & column1_q)
-                              + i_negatives;
-    wire [24:0] row_part    = booth_term(j_group0, row1_q)
-                              + (booth_term(j_group1, row1_q) << 2)
-                              + (booth_term(j_group2, row1_q) << 4)
-                              + ({25{steps[1]}} & row1_q)
-                              + j_negatives;
+    wire [24:0] base_sum;
+    wire [24:0] base_carry;
+
+    mvr_carry_save #(
+        .ROWS  (9),
+        .WIDTH (25)
+    ) u_base_tree (
+        .rows  ({{base_vertex_q, 5'd0},
+                 i_row0,
+                 i_row1,
+                 i_row2,
+                 {25{steps[0]}} & column_step_q,
+                 j_row0,
+                 j_row1,
+                 j_row2,
+                 {25{steps[1]}} & row_step_q}),
+        .sum   (base_sum),
+        .carry (base_carry)
+    );
 
     wire        stage2_clk;
-    reg  [24:0] column_part_q;
-    reg  [24:0] row_part_q;
-    reg  [24:0] column2_q;
-    reg  [24:0] row2_q;
+    reg  [24:0] base_sum_q;
+    reg  [24:0] base_carry_q;
+    reg  [24:0] column_late_q;
+    reg  [24:0] row_late_q;
 
     mvr_clock_gate u_stage2_gate (
         .clk         (clk),
@@ -190,17 +203,17 @@ module mvr_base_unit (
     );
 
     always @(posedge stage2_clk) begin
-        column_part_q <= column_part;
-        row_part_q    <= row_part;
-        column2_q     <= column1_q;
-        row2_q        <= row1_q;
+        base_sum_q    <= base_sum;
+        base_carry_q  <= base_carry;
+        column_late_q <= column_step_q;
+        row_late_q    <= row_step_q;
     end
 
     // ------------------------------------------------------------------
     // Stage 3: channel constants
     // ------------------------------------------------------------------
 
-    wire [24:0] base_now = column_part_q + row_part_q;
+    wire [24:0] base_now = base_sum_q + base_carry_q;
 
     genvar k;
     generate
@@ -230,14 +243,14 @@ module mvr_base_unit (
 
             always @(posedge direction_clk) begin
                 direction_base_q   <= base_now;
-                direction_column_q <= column2_q;
-                direction_row_q    <= row2_q;
+                direction_column_q <= column_late_q;
+                direction_row_q    <= row_late_q;
             end
 
             always @(posedge position_clk) begin
                 position_base_q   <= base_now[21:0];
-                position_column_q <= column2_q[21:0];
-                position_row_q    <= row2_q[21:0];
+                position_column_q <= column_late_q[21:0];
+                position_row_q    <= row_late_q[21:0];
             end
 
             assign direction_base[25*k +: 25]   = direction_base_q;

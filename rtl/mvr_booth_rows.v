@@ -5,60 +5,33 @@
 
 module mvr_booth_rows #(
     parameter MW     = 16,
-    parameter DW     = 16,
-    parameter SIGNED = 1,
     parameter DIGITS = 8,
     parameter RW     = 33
 ) (
     input  wire [MW-1:0]            multiplicand,
-    input  wire [DW-1:0]            multiplier,
-    input  wire                     negate,
+    input  wire [3*DIGITS-1:0]      digits,
     output wire [(DIGITS+1)*RW-1:0] rows
 );
 
-    // The sum of the rows, taken modulo 2^RW, is the product of the
-    // signed multiplicand and the multiplier, negated when negate is
-    // high. Each row carries an inverted sign bit in place of its sign
+    // digits come from mvr_booth_encode. The sum of the rows, taken
+    // modulo 2^RW, is the product of the signed multiplicand and the
+    // digits. Each row carries an inverted sign bit in place of its sign
     // extension. The last row holds the constant that corrects those
     // bits and the negation bit of the top digit; every other negation
     // bit sits in a free low position of the next row. RW must exceed
     // MW + 1 and 2 * DIGITS - 2 must stay below MW.
 
     // ------------------------------------------------------------------
-    // Multiplier bits
-    // ------------------------------------------------------------------
-
-    localparam EW = 2 * DIGITS + 1;
-
-    wire          top_bit;
-    wire [EW-1:0] bits;
-
-    assign top_bit = SIGNED ? multiplier[DW-1] : 1'b0;
-
-    assign bits[0] = 1'b0;
-
-    genvar k;
-    generate
-        for (k = 1; k < EW; k = k + 1) begin : g_bit
-            if (k <= DW) begin : g_own
-                assign bits[k] = multiplier[k-1];
-            end else begin : g_extend
-                assign bits[k] = top_bit;
-            end
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------
     // Correction constant
     // ------------------------------------------------------------------
 
     function [RW-1:0] correction;
-        input integer digits;
+        input integer count;
         integer d;
         reg [RW+2*DIGITS+MW:0] total;
         begin
             total = 0;
-            for (d = 0; d < digits; d = d + 1) begin
+            for (d = 0; d < count; d = d + 1) begin
                 total = total + ({{(RW+2*DIGITS+MW){1'b0}}, 1'b1} << (MW + 2 * d));
             end
             correction = ~total[RW-1:0] + {{(RW-1){1'b0}}, 1'b1};
@@ -73,27 +46,22 @@ module mvr_booth_rows #(
 
     wire [DIGITS-1:0] negative;
 
+    genvar k;
     generate
         for (k = 0; k < DIGITS; k = k + 1) begin : g_digit
-            wire [2:0]    group;
             wire          one;
             wire          two;
-            wire          sign;
             wire [MW:0]   picked;
             wire [MW:0]   term;
             wire [RW-1:0] placed;
 
-            assign group = bits[2*k +: 3];
-            assign one   = group[1] ^ group[0];
-            assign two   = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
-            assign sign  = group[2] & ~(group[1] & group[0]);
-
-            assign negative[k] = (sign ^ negate) & (one | two);
+            assign two         = digits[3*k+2];
+            assign one         = digits[3*k+1];
+            assign negative[k] = digits[3*k];
 
             assign picked = ({(MW+1){one}} & {multiplicand[MW-1], multiplicand})
                             | ({(MW+1){two}} & {multiplicand, 1'b0});
             assign term   = picked ^ {(MW+1){negative[k]}};
-
             assign placed = {{(RW-MW-1){1'b0}}, ~term[MW], term[MW-1:0]} << (2 * k);
 
             if (k == 0) begin : g_first

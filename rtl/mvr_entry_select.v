@@ -18,19 +18,14 @@ module mvr_entry_select (
     input  wire [2:0]   decimate,
     input  wire [252:0] patch,
 
-    // Hit geometry while the hit is in the input registers
-    output wire [1:0]   shift_ref,
+    // Reference shift, valid in phases 1 to 12, and ring slots inside
+    // the base triangle, valid while the hit is in the input registers
+    output reg  [1:0]   shift_ref,
     output wire [11:0]  slot_inside,
 
-    // Entry chain, stages 1 to 7 whole and 8 to 9 write fields only
-    output wire [37:0]  stage2,
-    output wire [37:0]  stage3,
-    output wire [37:0]  stage4,
-    output wire [37:0]  stage5,
-    output wire [37:0]  stage6,
-    output wire [37:0]  stage7,
-    output wire [19:0]  stage8,
-    output wire [19:0]  stage9
+    // Entry chain: stages 2 to 7 whole, 8 and 9 the write fields only
+    output wire [227:0] chain,
+    output wire [39:0]  chain_writes
 );
 
     // Entry word, one per evaluated vertex:
@@ -46,7 +41,7 @@ module mvr_entry_select (
     //   30     completes a decimated vertex on edge a + b = N
     //   34:31  slot of that vertex
     //   37:35  vertex lies on edge a = 0, a + b = N, b = 0
-    // The write fields of stages 8 and 9 are bit 0 and bits 37:19.
+    // The write fields are bit 0 and bits 37:19, in that order from bit 0.
 
     // ------------------------------------------------------------------
     // Patch positions
@@ -91,11 +86,10 @@ module mvr_entry_select (
         .row_hi      (row_hi)
     );
 
+    wire unused_geometry = ^{ring, row_any, row_lo, row_hi};
+
     wire [35:0] edge_low;
     wire [35:0] edge_high;
-    wire [35:0] bottom;
-    wire [35:0] diagonal;
-    wire [35:0] left;
 
     genvar k;
     generate
@@ -110,12 +104,28 @@ module mvr_entry_select (
         end
     endgenerate
 
-    assign bottom    = decimated & ~edge_high & ~edge_low;
-    assign diagonal  = decimated & edge_low;
-    assign left      = decimated & edge_high;
-    assign shift_ref = {|(fetch & ROW_5), |(fetch & COLUMN_5)};
+    // Decimated ring vertices by edge
+    wire [35:0] bottom   = decimated & ~edge_high & ~edge_low;
+    wire [35:0] diagonal = decimated & edge_low;
+    wire [35:0] left     = decimated & edge_high;
 
-    wire unused_geometry = ^{ring, row_any, row_lo, row_hi};
+    // Patch entries on the lines of the three base edges
+    wire [6:0]  size = 7'd1 << level;
+    wire [35:0] bottom_line;
+    wire [35:0] diagonal_line;
+    wire [35:0] left_line;
+
+    genvar r;
+    genvar c;
+    generate
+        for (r = 0; r < 6; r = r + 1) begin : g_line_row
+            for (c = 0; c < 6; c = c + 1) begin : g_line_column
+                assign bottom_line[6*r+c]   = ({2'b00, j} + r) == 7'd2;
+                assign left_line[6*r+c]     = ({2'b00, i} + c) == 7'd2;
+                assign diagonal_line[6*r+c] = ({2'b00, i} + {2'b00, j} + r + c) == (size + 7'd4);
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Order of evaluation
@@ -135,8 +145,7 @@ module mvr_entry_select (
     wire [35:0] first_pick = remaining_q & (~remaining_q + 36'd1);
     wire [35:0] left_over  = remaining_q & ~first_pick;
     reg  [35:0] last_pick;
-
-    integer n;
+    integer     n;
 
     always @* begin
         last_pick = 36'd0;
@@ -156,6 +165,9 @@ module mvr_entry_select (
 
     always @(posedge select_clk) begin
         remaining_q <= phase[0] ? (fetch & FETCHABLE) : left_over;
+        if (phase[0]) begin
+            shift_ref <= {|(fetch & ROW_5), |(fetch & COLUMN_5)};
+        end
     end
 
     // ------------------------------------------------------------------
@@ -167,28 +179,28 @@ module mvr_entry_select (
 
     mvr_entry_word u_first_word (
         .pick        (first_pick),
-        .level       (level),
-        .i           (i),
-        .j           (j),
         .down        (down),
         .shift_ref   (shift_ref),
         .bottom      (bottom),
         .diagonal    (diagonal),
         .left        (left),
+        .on_bottom   (bottom_line),
+        .on_diagonal (diagonal_line),
+        .on_left     (left_line),
         .patch       (patch),
         .entry       (first_entry)
     );
 
     mvr_entry_word u_last_word (
         .pick        (last_pick),
-        .level       (level),
-        .i           (i),
-        .j           (j),
         .down        (down),
         .shift_ref   (shift_ref),
         .bottom      (bottom),
         .diagonal    (diagonal),
         .left        (left),
+        .on_bottom   (bottom_line),
+        .on_diagonal (diagonal_line),
+        .on_left     (left_line),
         .patch       (patch),
         .entry       (last_entry)
     );
@@ -224,10 +236,10 @@ module mvr_entry_select (
     reg  [19:0] stage8_q;
     reg  [19:0] stage9_q;
 
-    wire        chain_busy = pick_phase | phase[12] | stage1_q[0] | stage2_q[0] | stage3_q[0]
-                             | stage4_q[0] | stage5_q[0] | stage6_q[0] | stage7_q[0] | stage8_q[0]
-                             | stage9_q[0];
-    wire        chain_clk;
+    wire chain_busy = pick_phase | phase[12]
+                      | stage1_q[0] | stage2_q[0] | stage3_q[0] | stage4_q[0] | stage5_q[0]
+                      | stage6_q[0] | stage7_q[0] | stage8_q[0] | stage9_q[0];
+    wire chain_clk;
 
     mvr_clock_gate u_chain_gate (
         .clk         (clk),
@@ -237,12 +249,6 @@ module mvr_entry_select (
     );
 
     always @(posedge chain_clk) begin
-        stage2_q <= stage1_q;
-        stage3_q <= stage2_q;
-        stage4_q <= stage3_q;
-        stage5_q <= stage4_q;
-        stage6_q <= stage5_q;
-        stage7_q <= stage6_q;
         if (rst) begin
             stage1_q <= 38'd0;
             stage2_q <= 38'd0;
@@ -255,18 +261,18 @@ module mvr_entry_select (
             stage9_q <= 20'd0;
         end else begin
             stage1_q <= stage1_next;
+            stage2_q <= stage1_q;
+            stage3_q <= stage2_q;
+            stage4_q <= stage3_q;
+            stage5_q <= stage4_q;
+            stage6_q <= stage5_q;
+            stage7_q <= stage6_q;
             stage8_q <= {stage7_q[37:19], stage7_q[0]};
             stage9_q <= stage8_q;
         end
     end
 
-    assign stage2 = stage2_q;
-    assign stage3 = stage3_q;
-    assign stage4 = stage4_q;
-    assign stage5 = stage5_q;
-    assign stage6 = stage6_q;
-    assign stage7 = stage7_q;
-    assign stage8 = stage8_q;
-    assign stage9 = stage9_q;
+    assign chain        = {stage7_q, stage6_q, stage5_q, stage4_q, stage3_q, stage2_q};
+    assign chain_writes = {stage9_q, stage8_q};
 
 endmodule

@@ -5,30 +5,26 @@
 
 module mvr_entry_word (
     input  wire [35:0]  pick,
-    input  wire [2:0]   level,
-    input  wire [4:0]   i,
-    input  wire [4:0]   j,
     input  wire         down,
     input  wire [1:0]   shift_ref,
     input  wire [35:0]  bottom,
     input  wire [35:0]  diagonal,
     input  wire [35:0]  left,
+    input  wire [35:0]  on_bottom,
+    input  wire [35:0]  on_diagonal,
+    input  wire [35:0]  on_left,
     input  wire [252:0] patch,
     output wire [37:0]  entry
 );
 
-    // pick is one-hot or zero. The word layout is given in
-    // mvr_entry_select.
+    // pick is one-hot or zero. bottom, diagonal and left mark decimated
+    // ring vertices by edge, on_* the entries on each base edge line.
+    // The word layout is given in mvr_entry_select.
 
     localparam [137:0] FETCHED_AT = {6'd32, 6'd31, 6'd30, 6'd27, 6'd26, 6'd25,
                                      6'd22, 6'd21, 6'd20, 6'd19, 6'd17, 6'd16,
                                      6'd15, 6'd14, 6'd13, 6'd12, 6'd11, 6'd10,
                                      6'd9,  6'd8,  6'd7,  6'd5,  6'd2};
-
-    localparam [71:0] SLOT_UP   = {6'd26, 6'd25, 6'd21, 6'd20, 6'd19, 6'd16,
-                                   6'd15, 6'd14, 6'd13, 6'd10, 6'd9,  6'd8};
-    localparam [71:0] SLOT_DOWN = {6'd9,  6'd10, 6'd14, 6'd15, 6'd16, 6'd19,
-                                   6'd20, 6'd21, 6'd22, 6'd25, 6'd26, 6'd27};
 
     // Patch index bits of row and column
     localparam [35:0] ROW_BIT0    = 36'hF_C0FC_0FC0;
@@ -39,23 +35,20 @@ module mvr_entry_word (
     localparam [35:0] COLUMN_BIT2 = 36'hC_30C3_0C30;
 
     // ------------------------------------------------------------------
-    // Position
+    // Offsets from the reference entry
     // ------------------------------------------------------------------
 
     wire [2:0] row    = {|(pick & ROW_BIT2), |(pick & ROW_BIT1), |(pick & ROW_BIT0)};
     wire [2:0] column = {|(pick & COLUMN_BIT2), |(pick & COLUMN_BIT1), |(pick & COLUMN_BIT0)};
 
-    // Offsets from the reference entry (2, 2), or (3, 3) in a direction
-    // that reaches patch row or column 5, lie in -2 to 2
-    wire [3:0] column_offset = {1'b0, column} - 4'd2 - {3'd0, shift_ref[0]};
-    wire [3:0] row_offset    = {1'b0, row} - 4'd2 - {3'd0, shift_ref[1]};
+    // The reference is patch entry (2, 2), moved to row or column 3 when
+    // the hit fetches from row or column 5, so every offset lies in -2
+    // to 2 and is one Booth digit {two, one, negative}.
+    wire [2:0] column_offset = column - 3'd2 - {2'd0, shift_ref[0]};
+    wire [2:0] row_offset    = row - 3'd2 - {2'd0, shift_ref[1]};
 
-    wire [2:0] column_digit = {column_offset[1] & ~column_offset[0],
-                               column_offset[0],
-                               column_offset[3]};
-    wire [2:0] row_digit    = {row_offset[1] & ~row_offset[0],
-                               row_offset[0],
-                               row_offset[3]};
+    wire [2:0] column_digit = {column_offset[1] & ~column_offset[0], column_offset[0], column_offset[2]};
+    wire [2:0] row_digit    = {row_offset[1] & ~row_offset[0], row_offset[0], row_offset[2]};
 
     // ------------------------------------------------------------------
     // Displacement
@@ -71,19 +64,8 @@ module mvr_entry_word (
         end
     end
 
+    // t = d + (d >> 10) runs from 0 to 2048
     wire [11:0] scale = {1'b0, displacement} + {11'd0, displacement[10]};
-
-    // ------------------------------------------------------------------
-    // Base edges
-    // ------------------------------------------------------------------
-
-    wire [6:0] a    = {2'b00, i} + {4'd0, column} - 7'd2;
-    wire [6:0] b    = {2'b00, j} + {4'd0, row} - 7'd2;
-    wire [6:0] size = 7'd1 << level;
-
-    wire on_bottom   = b == 7'd0;
-    wire on_diagonal = (a + b) == size;
-    wire on_left     = a == 7'd0;
 
     // ------------------------------------------------------------------
     // Writes
@@ -91,41 +73,40 @@ module mvr_entry_word (
 
     // A vertex completes a decimated neighbour when it is the second of
     // that neighbour's two edge vertices in patch index order.
-    wire [35:0] completes_low  = ({1'b0, pick[35:1]} & bottom) | ({6'd0, pick[35:6]} & left);
-    wire [35:0] completes_diag = {5'd0, pick[35:5]} & diagonal;
+    wire [35:0] completes_low      = ({1'b0, pick[35:1]} & bottom) | ({6'd0, pick[35:6]} & left);
+    wire [35:0] completes_diagonal = {5'd0, pick[35:5]} & diagonal;
+    wire        low_on_left        = |({6'd0, pick[35:6]} & left);
 
     wire [3:0] direct_slot;
     wire [3:0] low_slot;
-    wire [3:0] diag_slot;
+    wire [3:0] diagonal_slot;
     wire       direct_hit;
     wire       low_hit;
-    wire       diag_hit;
+    wire       diagonal_hit;
 
     mvr_slot_encode u_direct (
-        .down  (down),
-        .vector(pick),
-        .hit   (direct_hit),
-        .slot  (direct_slot)
+        .down   (down),
+        .vector (pick),
+        .hit    (direct_hit),
+        .slot   (direct_slot)
     );
 
     mvr_slot_encode u_low (
-        .down  (down),
-        .vector(completes_low),
-        .hit   (low_hit),
-        .slot  (low_slot)
+        .down   (down),
+        .vector (completes_low),
+        .hit    (low_hit),
+        .slot   (low_slot)
     );
 
-    mvr_slot_encode u_diag (
-        .down  (down),
-        .vector(completes_diag),
-        .hit   (diag_hit),
-        .slot  (diag_slot)
+    mvr_slot_encode u_diagonal (
+        .down   (down),
+        .vector (completes_diagonal),
+        .hit    (diagonal_hit),
+        .slot   (diagonal_slot)
     );
 
-    wire low_on_left = |({6'd0, pick[35:6]} & left);
-
-    assign entry = {on_left, on_diagonal, on_bottom,
-                    diag_slot, diag_hit,
+    assign entry = {|(pick & on_left), |(pick & on_diagonal), |(pick & on_bottom),
+                    diagonal_slot, diagonal_hit,
                     low_on_left, low_slot, low_hit,
                     direct_slot, direct_hit,
                     row_digit, column_digit,

@@ -62,7 +62,7 @@ module mvr_float_convert (
     wire [7:0]  exponent = (normal ? 8'd136 : 8'd148) - {2'b00, zeros_q};
 
     wire        shift_clk;
-    reg  [23:0] mantissa_q;
+    reg  [22:0] mantissa_q;
     reg         guard_q;
     reg         sticky_q;
     reg  [7:0]  exponent_q;
@@ -77,7 +77,7 @@ module mvr_float_convert (
     );
 
     always @(posedge shift_clk) begin
-        mantissa_q <= aligned[49:26];
+        mantissa_q <= aligned[48:26];
         guard_q    <= aligned[25];
         sticky_q   <= |aligned[24:0];
         exponent_q <= exponent;
@@ -91,7 +91,7 @@ module mvr_float_convert (
 
     // A mantissa carry out of the rounding steps the exponent on
     wire        round_up = guard_q & (sticky_q | mantissa_q[0]);
-    wire [30:0] rounded   = {exponent_q, mantissa_q[22:0]} + {30'd0, round_up};
+    wire [30:0] rounded  = {exponent_q, mantissa_q} + {30'd0, round_up};
 
     assign value = zero_q ? 32'd0 : {negative_q, rounded};
 

@@ -20,22 +20,23 @@ module mvr_lane (
 );
 
     // Every hit follows one schedule, counted in phases from the edge at
-    // which its input registers are loaded (phase 0 is the cycle after
-    // that edge). Phase marks run down a shift register and drive every
-    // register group. The whole lane holds when its result buffer is full
-    // at phase 33, so the schedule is kept in phases rather than cycles.
+    // which its input registers are loaded; phase 0 is the cycle after
+    // that edge. Phase marks run down a shift register and time every
+    // register group. The whole lane holds while a result is due at
+    // phase 33 and its buffer is full, so the schedule is kept in phases
+    // rather than cycles.
     //
-    //   0 to 11    input registers in use; geometry, entry order, base
-    //              constants and corner texture coordinates
-    //   3 to 21    base interpolation and displacement, one vertex a
-    //              cycle, component y two phases and z four behind x
-    //   18 to 22   ring positions taken by component
-    //   19 to 33   corner sums, cross products and corner normals
+    //   0 to 11    input registers in use: geometry, entry order, base
+    //              constants, corner texture coordinates
+    //   3 to 21    interpolation and displacement, one vertex a cycle,
+    //              component y two phases and z four behind x
+    //   18 to 22   ring positions taken, by component
+    //   19 to 33   corner sums, cross products, corner normals
     //   27 to 41   weighted sums and binary32 conversion
     //   33 to 41   result fields written; out_valid from phase 42
     //
-    // Every register group serves a hit within 12 phases, and loads are
-    // at least 12 phases apart, so two hits never meet in one group.
+    // Every register group serves a hit within 12 phases and loads are at
+    // least 12 phases apart, so two hits never meet in one group.
 
     // ------------------------------------------------------------------
     // Input registers
@@ -55,6 +56,10 @@ module mvr_lane (
             assign patch_now[11*k +: 11] = load_patch[11*FETCHED_AT[6*k +: 6] +: 11];
         end
     endgenerate
+
+    // The record's triangle ID, the hit's slot and triangle and the
+    // unfetched patch entries are not used here
+    wire unused_load = ^{load_patch, load_hit, load_record};
 
     wire         input_clk;
     reg  [252:0] patch_q;
@@ -87,7 +92,7 @@ module mvr_lane (
     end
 
     // ------------------------------------------------------------------
-    // Phase marks
+    // Phase marks and lane_free
     // ------------------------------------------------------------------
 
     reg  [41:0] mark_q;
@@ -117,49 +122,37 @@ module mvr_lane (
         end
     end
 
-    // A hit at phase 10 in this cycle is at phase 11, its last phase in
-    // the input registers, when the next load comes. With at most three
-    // hits in the lane the buffer cannot be full at phase 33 while a hit
-    // is in the input registers, so that phase is never held.
+    // A hit at phase 10 now is at phase 11, its last in the input
+    // registers, when the next load comes. With at most three hits in the
+    // lane the buffer cannot be full at phase 33 while a hit is in the
+    // input registers, so no hold can come in between.
     assign lane_free = ~count_q[2] & ~|mark_q[9:0];
 
     // ------------------------------------------------------------------
     // Entry order and base constants
     // ------------------------------------------------------------------
 
-    wire [1:0]  shift_ref;
-    wire [11:0] slot_inside;
-    wire [37:0] stage2;
-    wire [37:0] stage3;
-    wire [37:0] stage4;
-    wire [37:0] stage5;
-    wire [37:0] stage6;
-    wire [37:0] stage7;
-    wire [19:0] stage8;
-    wire [19:0] stage9;
+    wire [1:0]   shift_ref;
+    wire [11:0]  slot_inside;
+    wire [227:0] chain;
+    wire [39:0]  chain_writes;
 
     mvr_entry_select u_select (
-        .clk         (clk),
-        .rst         (rst),
-        .scan_en     (scan_en),
-        .advance     (advance),
-        .phase       (mark_q[12:0]),
-        .level       (level_q),
-        .i           (i_q),
-        .j           (j_q),
-        .down        (down_q),
-        .decimate    (decimate_q),
-        .patch       (patch_q),
-        .shift_ref   (shift_ref),
-        .slot_inside (slot_inside),
-        .stage2      (stage2),
-        .stage3      (stage3),
-        .stage4      (stage4),
-        .stage5      (stage5),
-        .stage6      (stage6),
-        .stage7      (stage7),
-        .stage8      (stage8),
-        .stage9      (stage9)
+        .clk          (clk),
+        .rst          (rst),
+        .scan_en      (scan_en),
+        .advance      (advance),
+        .phase        (mark_q[12:0]),
+        .level        (level_q),
+        .i            (i_q),
+        .j            (j_q),
+        .down         (down_q),
+        .decimate     (decimate_q),
+        .patch        (patch_q),
+        .shift_ref    (shift_ref),
+        .slot_inside  (slot_inside),
+        .chain        (chain),
+        .chain_writes (chain_writes)
     );
 
     wire [74:0]  direction_base;
@@ -194,13 +187,28 @@ module mvr_lane (
     // Vertex units
     // ------------------------------------------------------------------
 
-    // Component k reads the entry chain 2 * k stages further down
-    wire [113:0] direction_entry = {stage6, stage4, stage2};
-    wire [113:0] product_entry   = {stage7, stage5, stage3};
-    wire [2:0]   sum_valid       = {stage8[0], stage6[0], stage4[0]};
-    wire [59:0]  write_entry     = {stage9,
+    // Component k reads the entry chain 2 * k stages further down: stage
+    // 2 + 2k for its direction, 3 + 2k for its position and product,
+    // 4 + 2k for the sum and 5 + 2k for the writes.
+    wire [37:0] stage2 = chain[0 +: 38];
+    wire [37:0] stage3 = chain[38 +: 38];
+    wire [37:0] stage4 = chain[76 +: 38];
+    wire [37:0] stage5 = chain[114 +: 38];
+    wire [37:0] stage6 = chain[152 +: 38];
+    wire [37:0] stage7 = chain[190 +: 38];
+
+    wire [2:0]  direction_valid  = {stage6[0], stage4[0], stage2[0]};
+    wire [17:0] direction_offset = {stage6[18:13], stage4[18:13], stage2[18:13]};
+    wire [2:0]  product_valid    = {stage7[0], stage5[0], stage3[0]};
+    wire [17:0] product_offset   = {stage7[18:13], stage5[18:13], stage3[18:13]};
+    wire [35:0] product_scale    = {stage7[12:1], stage5[12:1], stage3[12:1]};
+    wire [2:0]  sum_valid        = {chain_writes[0], stage6[0], stage4[0]};
+    wire [59:0] write_entry      = {chain_writes[39:20],
                                     stage7[37:19], stage7[0],
                                     stage5[37:19], stage5[0]};
+
+    wire unused_chain = ^{stage2[37:19], stage2[12:1], stage3[37:19], stage4[37:19],
+                          stage4[12:1], stage6[37:19], stage6[12:1], chain_writes[19:1]};
 
     wire [2:0]  direct_write;
     wire [11:0] direct_slot;
@@ -222,8 +230,11 @@ module mvr_lane (
                 .position_base    (position_base[22*k +: 22]),
                 .position_column  (position_column[22*k +: 22]),
                 .position_row     (position_row[22*k +: 22]),
-                .direction_entry  (direction_entry[38*k +: 38]),
-                .product_entry    (product_entry[38*k +: 38]),
+                .direction_valid  (direction_valid[k]),
+                .direction_offset (direction_offset[6*k +: 6]),
+                .product_valid    (product_valid[k]),
+                .product_offset   (product_offset[6*k +: 6]),
+                .product_scale    (product_scale[12*k +: 12]),
                 .sum_valid        (sum_valid[k]),
                 .write_entry      (write_entry[20*k +: 20]),
                 .direct_write     (direct_write[k]),
@@ -240,10 +251,13 @@ module mvr_lane (
     // Hit fields along the schedule
     // ------------------------------------------------------------------
 
+    // Each register is loaded once a hit's previous holder has made its
+    // last use of it: early in phase 11, sums in 17, late in 23 and
+    // pass in 26.
     wire        early_clk;
     wire        sums_clk;
     wire        late_clk;
-    wire        weights_clk;
+    wire        pass_clk;
     reg  [15:0] early_tag_q;
     reg  [31:0] early_weights_q;
     reg  [11:0] early_inside_q;
@@ -263,7 +277,7 @@ module mvr_lane (
 
     mvr_clock_gate u_sums_gate (
         .clk         (clk),
-        .enable      (advance & mark_q[18]),
+        .enable      (advance & mark_q[17]),
         .test_enable (scan_en),
         .gated_clk   (sums_clk)
     );
@@ -275,11 +289,11 @@ module mvr_lane (
         .gated_clk   (late_clk)
     );
 
-    mvr_clock_gate u_weights_gate (
+    mvr_clock_gate u_pass_gate (
         .clk         (clk),
         .enable      (advance & mark_q[26]),
         .test_enable (scan_en),
-        .gated_clk   (weights_clk)
+        .gated_clk   (pass_clk)
     );
 
     always @(posedge early_clk) begin
@@ -299,7 +313,7 @@ module mvr_lane (
         late_weights_q <= early_weights_q;
     end
 
-    always @(posedge weights_clk) begin
+    always @(posedge pass_clk) begin
         pass_weights_q <= late_weights_q;
     end
 
@@ -310,32 +324,32 @@ module mvr_lane (
     wire [296:0] normals;
 
     mvr_normal_unit u_normal (
-        .clk            (clk),
-        .scan_en        (scan_en),
-        .advance        (advance),
-        .phase          (mark_q[33:18]),
-        .direct_write   (direct_write),
-        .direct_slot    (direct_slot),
-        .direct_value   (direct_value),
-        .average_write  (average_write),
-        .average_slot   (average_slot),
-        .average_value  (average_value),
-        .slot_inside    (sums_inside_q),
-        .down           (sums_down_q),
-        .normals        (normals)
+        .clk           (clk),
+        .scan_en       (scan_en),
+        .advance       (advance),
+        .phase         (mark_q[33:18]),
+        .direct_write  (direct_write),
+        .direct_slot   (direct_slot),
+        .direct_value  (direct_value),
+        .average_write (average_write),
+        .average_slot  (average_slot),
+        .average_value (average_value),
+        .slot_inside   (sums_inside_q),
+        .down          (sums_down_q),
+        .normals       (normals)
     );
 
     wire [31:0] value;
 
     mvr_shading_unit u_shading (
-        .clk      (clk),
-        .scan_en  (scan_en),
-        .advance  (advance),
-        .phase    (mark_q[40:19]),
-        .texture  (texture),
-        .normals  (normals),
-        .weights  (pass_weights_q),
-        .value    (value)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .advance (advance),
+        .phase   (mark_q[40:19]),
+        .texture (texture),
+        .normals (normals),
+        .weights (pass_weights_q),
+        .value   (value)
     );
 
     // ------------------------------------------------------------------

@@ -37,7 +37,7 @@ module mvr_normal_unit (
     genvar q;
     genvar c;
     generate
-        for (c = 0; c < 3; c = c + 1) begin : g_component
+        for (c = 0; c < 3; c = c + 1) begin : g_position
             wire [191:0] written;
             wire         ring_clk;
             reg  [191:0] ring_q;
@@ -81,74 +81,88 @@ module mvr_normal_unit (
     // Corner sums
     // ------------------------------------------------------------------
 
-    // (p + q) - (r + s), or its negation, modulo 2^16
+    // (plus1 + plus2) - (minus1 + minus2), or its negation, modulo 2^16
     function [15:0] sum4;
-        input [15:0] p;
-        input [15:0] q;
-        input [15:0] r;
-        input [15:0] s;
+        input [15:0] plus1;
+        input [15:0] plus2;
+        input [15:0] minus1;
+        input [15:0] minus2;
         input        flip;
         reg   [15:0] sign;
         begin
             sign = {16{flip}};
-            sum4 = (p ^ sign) + (q ^ sign) + (r ^ ~sign) + (s ^ ~sign) + 16'd2;
+            sum4 = (plus1 ^ sign) + (plus2 ^ sign) + (minus1 ^ ~sign) + (minus2 ^ ~sign) + 16'd2;
         end
     endfunction
 
     // Phases 19 to 27 take A.x, B.x, A.y, C.x, A.z, B.y, B.z, C.y, C.z,
-    // each as soon as its component is in the snapshot. The corner and
-    // component are decoded a phase ahead, as are those of the cross
-    // products below, to keep the phase marks off the wide selects.
-    // Each holds {C, B, z, y}.
-    wire [3:0] sum_next   = {phase[21] | phase[25] | phase[26],
-                             phase[19] | phase[23] | phase[24],
-                             phase[22] | phase[24] | phase[26],
-                             phase[20] | phase[23] | phase[25]};
-    wire [3:0] cross_next = {phase[29] | phase[30] | phase[31],
-                             phase[26] | phase[27] | phase[28],
-                             phase[25] | phase[28] | phase[31],
-                             phase[24] | phase[27] | phase[30]};
+    // each as soon as its component is in the snapshot. Every operand has
+    // its own one-hot select, bit 3 * corner + component, decoded a phase
+    // ahead so that a select bit drives 16 bits and no phase mark reaches
+    // the wide selects. The same holds for the cross products below.
+    wire [8:0] sum_next = {phase[26], phase[25], phase[21],
+                           phase[24], phase[23], phase[19],
+                           phase[22], phase[20], phase[18]};
+    wire [8:0] sum_now  = {phase[27], phase[26], phase[22],
+                           phase[25], phase[24], phase[20],
+                           phase[23], phase[21], phase[19]};
 
-    reg  [3:0] sum_select_q;
-    reg  [3:0] cross_select_q;
+    // Ring slots of each corner, then of its neighbours N0 to N5
+    localparam [83:0] AROUND = {4'd5, 4'd4, 4'd7, 4'd10, 4'd11, 4'd9, 4'd8,
+                                4'd2, 4'd1, 4'd4, 4'd8,  4'd9,  4'd6, 4'd5,
+                                4'd1, 4'd0, 4'd3, 4'd7,  4'd8,  4'd5, 4'd4};
 
-    always @(posedge clk) begin
-        if (advance) begin
-            sum_select_q   <= sum_next;
-            cross_select_q <= cross_next;
+    wire [111:0] operand;
+    wire [5:0]   outside;
+    wire         sum_select_clk;
+
+    mvr_clock_gate u_sum_select_gate (
+        .clk         (clk),
+        .enable      (advance & (|phase[27:18])),
+        .test_enable (scan_en),
+        .gated_clk   (sum_select_clk)
+    );
+
+    generate
+        for (q = 0; q < 7; q = q + 1) begin : g_operand
+            reg  [8:0]  select_q;
+            reg  [15:0] value;
+            integer     n;
+
+            always @(posedge sum_select_clk) begin
+                select_q <= sum_next;
+            end
+
+            always @* begin
+                value = 16'd0;
+                for (n = 0; n < 9; n = n + 1) begin
+                    value = value | ({16{select_q[n]}}
+                                     & ring[192*(n%3) + 16*AROUND[28*(n/3) + 4*q +: 4] +: 16]);
+                end
+            end
+
+            assign operand[16*q +: 16] = value;
         end
-    end
 
-    wire sum_c = sum_select_q[3];
-    wire sum_b = sum_select_q[2];
-    wire sum_z = sum_select_q[1];
-    wire sum_y = sum_select_q[0];
-    wire sum_a = ~sum_b & ~sum_c;
+        // A neighbour outside the base triangle takes the corner's position
+        for (q = 1; q < 7; q = q + 1) begin : g_outside
+            reg outside_q;
 
-    wire [191:0] component = sum_z ? ring[384 +: 192] :
-                             sum_y ? ring[192 +: 192] : ring[0 +: 192];
+            always @(posedge sum_select_clk) begin
+                outside_q <= (|sum_next[2:0] & ~slot_inside[AROUND[4*q +: 4]])
+                             | (|sum_next[5:3] & ~slot_inside[AROUND[28 + 4*q +: 4]])
+                             | (|sum_next[8:6] & ~slot_inside[AROUND[56 + 4*q +: 4]]);
+            end
 
-    // Neighbours N0 to N5 of corners A, B and C by ring slot
-    localparam [23:0] AROUND_A = {4'd1, 4'd0, 4'd3, 4'd7, 4'd8, 4'd5};
-    localparam [23:0] AROUND_B = {4'd2, 4'd1, 4'd4, 4'd8, 4'd9, 4'd6};
-    localparam [23:0] AROUND_C = {4'd5, 4'd4, 4'd7, 4'd10, 4'd11, 4'd9};
-
-    wire [15:0] corner_value = sum_c ? component[16*8 +: 16] :
-                               sum_b ? component[16*5 +: 16] : component[16*4 +: 16];
+            assign outside[q-1] = outside_q;
+        end
+    endgenerate
 
     wire [95:0] around;
 
     generate
         for (q = 0; q < 6; q = q + 1) begin : g_around
-            wire [3:0]  slot_a = AROUND_A[4*q +: 4];
-            wire [3:0]  slot_b = AROUND_B[4*q +: 4];
-            wire [3:0]  slot_c = AROUND_C[4*q +: 4];
-            wire [3:0]  slot   = sum_c ? slot_c : sum_b ? slot_b : slot_a;
-            wire [15:0] value  = sum_c ? component[16*slot_c +: 16] :
-                                 sum_b ? component[16*slot_b +: 16] : component[16*slot_a +: 16];
-
-            // A neighbour outside the base triangle takes the corner's position
-            assign around[16*q +: 16] = slot_inside[slot] ? value : corner_value;
+            assign around[16*q +: 16] = outside[q] ? operand[0 +: 16] : operand[16*(q+1) +: 16];
         end
     endgenerate
 
@@ -158,66 +172,114 @@ module mvr_normal_unit (
     wire [15:0] e_sum = sum4(around[0 +: 16], around[80 +: 16], around[48 +: 16], around[32 +: 16], down);
     wire [15:0] f_sum = sum4(around[16 +: 16], around[32 +: 16], around[64 +: 16], around[80 +: 16], down);
 
-    wire [2:0] sum_corner    = {sum_c, sum_b, sum_a};
-    wire [2:0] sum_component = {sum_z, sum_y, ~sum_y & ~sum_z};
-    wire       sum_phase     = |phase[27:19];
-
     // ------------------------------------------------------------------
     // Cross products
     // ------------------------------------------------------------------
 
     // Phases 24 to 32 take A.x, A.y, A.z, B.x and so on; the normal is
     // written one phase later.
-    wire cross_c = cross_select_q[3];
-    wire cross_b = cross_select_q[2];
-    wire cross_z = cross_select_q[1];
-    wire cross_y = cross_select_q[0];
-
-    wire [287:0] sums;
-    wire [95:0]  pair = cross_c ? sums[192 +: 96] :
-                        cross_b ? sums[96 +: 96] : sums[0 +: 96];
-
-    // pair holds {E, F} of x, y, z; E.x in bits 31:16, F.x in 15:0
-    wire [15:0] e_x = pair[16 +: 16];
-    wire [15:0] f_x = pair[0 +: 16];
-    wire [15:0] e_y = pair[48 +: 16];
-    wire [15:0] f_y = pair[32 +: 16];
-    wire [15:0] e_z = pair[80 +: 16];
-    wire [15:0] f_z = pair[64 +: 16];
-
     // N.x = E.y F.z - E.z F.y, N.y = E.z F.x - E.x F.z, N.z = E.x F.y - E.y F.x
-    wire [15:0] left1  = cross_z ? e_x : cross_y ? e_z : e_y;
-    wire [15:0] right1 = cross_z ? f_y : cross_y ? f_x : f_z;
-    wire [15:0] left2  = cross_z ? e_y : cross_y ? e_x : e_z;
-    wire [15:0] right2 = cross_z ? f_x : cross_y ? f_z : f_y;
+    wire [287:0] sums;
 
+    wire [2:0] next_x = {phase[29], phase[26], phase[23]};
+    wire [2:0] next_y = {phase[30], phase[27], phase[24]};
+    wire [2:0] next_z = {phase[31], phase[28], phase[25]};
+
+    // Select of the sum of each corner's component x, y, z
+    function [8:0] pick_sum;
+        input [2:0] x_from;
+        input [2:0] y_from;
+        input [2:0] z_from;
+        integer     v;
+        begin
+            for (v = 0; v < 3; v = v + 1) begin
+                pick_sum[3*v]   = x_from[v];
+                pick_sum[3*v+1] = y_from[v];
+                pick_sum[3*v+2] = z_from[v];
+            end
+        end
+    endfunction
+
+    function [15:0] select_sum;
+        input [8:0]   select;
+        input [287:0] all;
+        input         high;
+        integer       n;
+        begin
+            select_sum = 16'd0;
+            for (n = 0; n < 9; n = n + 1) begin
+                select_sum = select_sum | ({16{select[n]}} & all[32*n + 16*high +: 16]);
+            end
+        end
+    endfunction
+
+    wire      cross_select_clk;
+    reg [8:0] left1_select_q;
+    reg [8:0] right1_select_q;
+    reg [8:0] left2_select_q;
+    reg [8:0] right2_select_q;
+
+    mvr_clock_gate u_cross_select_gate (
+        .clk         (clk),
+        .enable      (advance & (|phase[32:23])),
+        .test_enable (scan_en),
+        .gated_clk   (cross_select_clk)
+    );
+
+    always @(posedge cross_select_clk) begin
+        left1_select_q  <= pick_sum(next_z, next_x, next_y);
+        right1_select_q <= pick_sum(next_y, next_z, next_x);
+        left2_select_q  <= pick_sum(next_y, next_z, next_x);
+        right2_select_q <= pick_sum(next_z, next_x, next_y);
+    end
+
+    wire [15:0] left1  = select_sum(left1_select_q, sums, 1'b1);
+    wire [15:0] right1 = select_sum(right1_select_q, sums, 1'b0);
+    wire [15:0] left2  = select_sum(left2_select_q, sums, 1'b1);
+    wire [15:0] right2 = select_sum(right2_select_q, sums, 1'b0);
+
+    wire [23:0]  first_digits;
+    wire [23:0]  second_digits;
     wire [296:0] product_rows;
+    wire [296:0] negative_rows;
+
+    mvr_booth_encode #(
+        .DW     (16),
+        .SIGNED (1),
+        .DIGITS (8)
+    ) u_first_digits (
+        .multiplier (right1),
+        .negate     (1'b0),
+        .digits     (first_digits)
+    );
+
+    mvr_booth_encode #(
+        .DW     (16),
+        .SIGNED (1),
+        .DIGITS (8)
+    ) u_second_digits (
+        .multiplier (right2),
+        .negate     (1'b1),
+        .digits     (second_digits)
+    );
 
     mvr_booth_rows #(
         .MW     (16),
-        .DW     (16),
-        .SIGNED (1),
         .DIGITS (8),
         .RW     (33)
     ) u_first_rows (
         .multiplicand (left1),
-        .multiplier   (right1),
-        .negate       (1'b0),
-        .rows         (product_rows[0 +: 297])
+        .digits       (first_digits),
+        .rows         (product_rows)
     );
-
-    wire [296:0] negative_rows;
 
     mvr_booth_rows #(
         .MW     (16),
-        .DW     (16),
-        .SIGNED (1),
         .DIGITS (8),
         .RW     (33)
     ) u_second_rows (
         .multiplicand (left2),
-        .multiplier   (right2),
-        .negate       (1'b1),
+        .digits       (second_digits),
         .rows         (negative_rows)
     );
 
@@ -284,7 +346,7 @@ module mvr_normal_unit (
 
                 mvr_clock_gate u_difference_gate (
                     .clk         (clk),
-                    .enable      (advance & sum_phase & sum_corner[v] & sum_component[c]),
+                    .enable      (advance & sum_now[3*v+c]),
                     .test_enable (scan_en),
                     .gated_clk   (difference_clk)
                 );

@@ -27,11 +27,11 @@ module mvr_result_buffer (
     reg       read_q;
     reg [1:0] valid_q;
 
-    wire [175:0] entry [0:1];
+    wire [351:0] entries;
 
     assign full      = valid_q[write_q];
     assign out_valid = valid_q[read_q];
-    assign out_data  = entry[read_q];
+    assign out_data  = read_q ? entries[176 +: 176] : entries[0 +: 176];
     assign taken     = out_valid & out_ready;
 
     // ------------------------------------------------------------------
@@ -80,7 +80,7 @@ module mvr_result_buffer (
                 nz_q <= value;
             end
 
-            assign entry[e] = {tag_q, tv_q, tu_q, nz_q, ny_q, nx_q};
+            assign entries[176*e +: 176] = {tag_q, tv_q, tu_q, nz_q, ny_q, nx_q};
         end
     endgenerate
 

@@ -81,9 +81,22 @@ module mvr_shading_unit (
 
     wire        difference_phase = texture_first | texture_second | normal_first | normal_second;
     wire        difference_clk;
+    wire [15:0] weight_now = (texture_second | normal_second) ? weights[31:16] : weights[15:0];
+    wire [26:0] digits_now;
+
+    mvr_booth_encode #(
+        .DW     (16),
+        .SIGNED (0),
+        .DIGITS (9)
+    ) u_digits (
+        .multiplier (weight_now),
+        .negate     (1'b0),
+        .digits     (digits_now)
+    );
+
     reg  [33:0] delta_q;
     reg  [32:0] base_q;
-    reg  [15:0] weight_q;
+    reg  [26:0] digits_q;
 
     mvr_clock_gate u_difference_gate (
         .clk         (clk),
@@ -95,7 +108,7 @@ module mvr_shading_unit (
     always @(posedge difference_clk) begin
         delta_q  <= delta_now;
         base_q   <= base_now;
-        weight_q <= (texture_second | normal_second) ? weights[31:16] : weights[15:0];
+        digits_q <= digits_now;
     end
 
     // ------------------------------------------------------------------
@@ -109,14 +122,11 @@ module mvr_shading_unit (
 
     mvr_booth_rows #(
         .MW     (34),
-        .DW     (16),
-        .SIGNED (0),
         .DIGITS (9),
         .RW     (51)
     ) u_rows (
         .multiplicand (delta_q),
-        .multiplier   (weight_q),
-        .negate       (1'b0),
+        .digits       (digits_q),
         .rows         (weight_rows)
     );
 
@@ -180,6 +190,8 @@ module mvr_shading_unit (
     // ------------------------------------------------------------------
     // Conversion
     // ------------------------------------------------------------------
+
+    wire unused_phase = ^phase[26:20];
 
     mvr_float_convert u_convert (
         .clk          (clk),

@@ -17,9 +17,12 @@ module mvr_vertex_unit (
     input  wire [21:0] position_column,
     input  wire [21:0] position_row,
 
-    // Entry words at the unit's stages
-    input  wire [37:0] direction_entry,
-    input  wire [37:0] product_entry,
+    // Entry fields at the unit's four stages
+    input  wire        direction_valid,
+    input  wire [5:0]  direction_offset,
+    input  wire        product_valid,
+    input  wire [5:0]  product_offset,
+    input  wire [11:0] product_scale,
     input  wire        sum_valid,
     input  wire [19:0] write_entry,
 
@@ -33,13 +36,13 @@ module mvr_vertex_unit (
 );
 
     // Positions are kept modulo 2^17: the corner sums use 16 bits and a
-    // decimated average needs one more.
+    // decimated average needs one more. An offset is a pair of Booth
+    // digits {two, one, negative}, the column digit in the low bits.
 
     // ------------------------------------------------------------------
     // Base interpolation
     // ------------------------------------------------------------------
 
-    // Booth digit {two, one, negative} times a step
     function [24:0] offset_term;
         input [2:0]  digit;
         input [24:0] step;
@@ -51,26 +54,24 @@ module mvr_vertex_unit (
     endfunction
 
     wire [24:0] direction_sum = direction_base
-                                + offset_term(direction_entry[15:13], direction_column)
-                                + offset_term(direction_entry[18:16], direction_row)
-                                + {24'd0, direction_entry[13]}
-                                + {24'd0, direction_entry[16]};
+                                + offset_term(direction_offset[2:0], direction_column)
+                                + offset_term(direction_offset[5:3], direction_row)
+                                + {24'd0, direction_offset[0]}
+                                + {24'd0, direction_offset[3]};
 
-    wire [24:0] position_column_term = offset_term(product_entry[15:13], {3'd0, position_column});
-    wire [24:0] position_row_term    = offset_term(product_entry[18:16], {3'd0, position_row});
-
-    wire [21:0] position_sum = position_base
-                               + position_column_term[21:0]
-                               + position_row_term[21:0]
-                               + {21'd0, product_entry[13]}
-                               + {21'd0, product_entry[16]};
+    // Only the low 22 bits of the position channel are meaningful
+    wire [24:0] position_sum = {3'd0, position_base}
+                               + offset_term(product_offset[2:0], {3'd0, position_column})
+                               + offset_term(product_offset[5:3], {3'd0, position_row})
+                               + {24'd0, product_offset[0]}
+                               + {24'd0, product_offset[3]};
 
     wire        direction_clk;
     reg  [19:0] direction_q;
 
     mvr_clock_gate u_direction_gate (
         .clk         (clk),
-        .enable      (advance & direction_entry[0]),
+        .enable      (advance & direction_valid),
         .test_enable (scan_en),
         .gated_clk   (direction_clk)
     );
@@ -83,41 +84,55 @@ module mvr_vertex_unit (
     // Displacement product
     // ------------------------------------------------------------------
 
+    wire [20:0]  scale_digits;
     wire [223:0] product_rows;
+    wire [27:0]  product_sum;
+    wire [27:0]  product_carry;
+
+    mvr_booth_encode #(
+        .DW     (12),
+        .SIGNED (0),
+        .DIGITS (7)
+    ) u_digits (
+        .multiplier (product_scale),
+        .negate     (1'b0),
+        .digits     (scale_digits)
+    );
 
     mvr_booth_rows #(
         .MW     (20),
-        .DW     (12),
-        .SIGNED (0),
         .DIGITS (7),
         .RW     (28)
     ) u_rows (
         .multiplicand (direction_q),
-        .multiplier   (product_entry[12:1]),
-        .negate       (1'b0),
+        .digits       (scale_digits),
         .rows         (product_rows)
     );
 
-    wire [27:0] low_rows  = product_rows[0 +: 28] + product_rows[28 +: 28]
-                            + product_rows[56 +: 28] + product_rows[84 +: 28];
-    wire [27:0] high_rows = product_rows[112 +: 28] + product_rows[140 +: 28]
-                            + product_rows[168 +: 28] + product_rows[196 +: 28];
+    mvr_carry_save #(
+        .ROWS  (8),
+        .WIDTH (28)
+    ) u_product_tree (
+        .rows  (product_rows),
+        .sum   (product_sum),
+        .carry (product_carry)
+    );
 
     wire        product_clk;
-    reg  [27:0] low_rows_q;
-    reg  [27:0] high_rows_q;
+    reg  [27:0] product_sum_q;
+    reg  [27:0] product_carry_q;
     reg  [16:0] base_position_q;
 
     mvr_clock_gate u_product_gate (
         .clk         (clk),
-        .enable      (advance & product_entry[0]),
+        .enable      (advance & product_valid),
         .test_enable (scan_en),
         .gated_clk   (product_clk)
     );
 
     always @(posedge product_clk) begin
-        low_rows_q  <= low_rows;
-        high_rows_q <= high_rows;
+        product_sum_q   <= product_sum;
+        product_carry_q <= product_carry;
         base_position_q <= position_sum[21:5];
     end
 
@@ -126,7 +141,7 @@ module mvr_vertex_unit (
     // ------------------------------------------------------------------
 
     // Rounds half up: X = P + ((D * t + 1024) >>> 11)
-    wire [27:0] displaced = low_rows_q + high_rows_q + {base_position_q, 11'd0} + 28'd1024;
+    wire [27:0] displaced = product_sum_q + product_carry_q + {base_position_q, 11'd0} + 28'd1024;
 
     wire        sum_clk;
     reg  [16:0] displaced_q;
@@ -147,39 +162,38 @@ module mvr_vertex_unit (
     // ------------------------------------------------------------------
 
     // Write word: 0 valid, 1 direct, 5:2 slot, 6 low edge, 10:7 slot,
-    // 11 on edge a = 0, 12 diagonal, 16:13 slot, 19:17 on edges
-    wire entry_valid = write_entry[0];
-    wire on_bottom   = write_entry[17];
-    wire on_diagonal = write_entry[18];
-    wire on_left     = write_entry[19];
+    // 11 on edge a = 0, 12 diagonal, 16:13 slot, 17 on b = 0,
+    // 18 on a + b = N, 19 on a = 0
+    wire entry_valid  = write_entry[0];
+    wire low_hit      = write_entry[6];
+    wire diagonal_hit = write_entry[12];
 
     // The last vertex seen on each base edge. Along one edge no other
     // fetched vertex comes between the two neighbours of a decimated one.
-    reg [16:0] bottom_q;
-    reg [16:0] diagonal_q;
-    reg [16:0] left_q;
-
-    wire bottom_clk;
-    wire diagonal_clk;
-    wire left_clk;
+    wire        bottom_clk;
+    wire        diagonal_clk;
+    wire        left_clk;
+    reg  [16:0] bottom_q;
+    reg  [16:0] diagonal_q;
+    reg  [16:0] left_q;
 
     mvr_clock_gate u_bottom_gate (
         .clk         (clk),
-        .enable      (advance & entry_valid & on_bottom),
+        .enable      (advance & entry_valid & write_entry[17]),
         .test_enable (scan_en),
         .gated_clk   (bottom_clk)
     );
 
     mvr_clock_gate u_diagonal_gate (
         .clk         (clk),
-        .enable      (advance & entry_valid & on_diagonal),
+        .enable      (advance & entry_valid & write_entry[18]),
         .test_enable (scan_en),
         .gated_clk   (diagonal_clk)
     );
 
     mvr_clock_gate u_left_gate (
         .clk         (clk),
-        .enable      (advance & entry_valid & on_left),
+        .enable      (advance & entry_valid & write_entry[19]),
         .test_enable (scan_en),
         .gated_clk   (left_clk)
     );
@@ -197,9 +211,9 @@ module mvr_vertex_unit (
     end
 
     // Rounded average (XL + XR + 1) >>> 1
-    wire [16:0] low_partner = write_entry[11] ? left_q : bottom_q;
-    wire [16:0] low_average = low_partner + displaced_q + 17'd1;
-    wire [16:0] diag_average = diagonal_q + displaced_q + 17'd1;
+    wire [16:0] low_partner      = write_entry[11] ? left_q : bottom_q;
+    wire [16:0] low_average      = low_partner + displaced_q + 17'd1;
+    wire [16:0] diagonal_average = diagonal_q + displaced_q + 17'd1;
 
     // ------------------------------------------------------------------
     // Writes
@@ -209,9 +223,6 @@ module mvr_vertex_unit (
     // hit's last fetched entry, and the hit then has at most 11. The
     // diagonal one is written in the next phase, which no entry of this
     // or the next hit uses, so one average port suffices.
-    wire low_hit      = write_entry[6];
-    wire diagonal_hit = write_entry[12];
-
     reg        late_q;
     reg [3:0]  late_slot_q;
     reg [15:0] late_value_q;
@@ -227,7 +238,7 @@ module mvr_vertex_unit (
     always @(posedge clk) begin
         if (advance & low_hit & diagonal_hit) begin
             late_slot_q  <= write_entry[16:13];
-            late_value_q <= diag_average[16:1];
+            late_value_q <= diagonal_average[16:1];
         end
     end
 
@@ -238,6 +249,9 @@ module mvr_vertex_unit (
     assign average_slot  = low_hit ? write_entry[10:7] :
                            late_q  ? late_slot_q : write_entry[16:13];
     assign average_value = low_hit ? low_average[16:1] :
-                           late_q  ? late_value_q : diag_average[16:1];
+                           late_q  ? late_value_q : diagonal_average[16:1];
+
+    wire unused_bits = ^{direction_sum[4:0], position_sum[24:22], position_sum[4:0],
+                         displaced[10:0], low_average[0], diagonal_average[0]};
 
 endmodule
