@@ -106,7 +106,9 @@ Micro-vertex (a, b) of a base triangle at level n has integer
 coordinates with a >= 0, b >= 0 and a + b <= N. Row b holds the
 vertices a = 0 to N - b. Each row is cut into row lines of nine
 vertices: line s of row b holds columns a = 8s to 8s + 8, so
-neighbouring lines of one row share one column. Row b has
+neighbouring lines of one row share one column. Both must hold the
+same displacement there; the block takes it from line s, the lower
+one, when a hit needs both. Row b has
 S(b) = max(1, ceil((N - b) / 8)) lines, so s is 0 to 3.
 
 A row line is identified by (triangle, s, b). It is stored in bank

@@ -218,6 +218,8 @@ module mvr_tb;
   int         row_count;
   int         setup_count;
   int         hit_count;
+  int         row_total;
+  int         setup_total;
   int         row_lookup [bit [30:0]];
   bit         rows_conflict;
 
@@ -380,9 +382,12 @@ module mvr_tb;
     setup_model_clear(1);
     for (int k = 0; k < setup_count; k++)
       setup_model_step(1, setup_words[k], k);
+    row_total   = row_count;
+    setup_total = setup_count;
 
     $display("case %s: %0d row lines, %0d setup beats, %0d hits%s", name, row_count, setup_count, hit_count,
              rows_conflict ? $sformatf(", %0d lines share a bank and set with another", conflicts) : "");
+    check_reference();
   endtask
 
   // ====================================================================
@@ -398,6 +403,7 @@ module mvr_tb;
   // that stand in for a decimated one.
   function automatic bit hit_needs_line(input [95:0] hit, input int line_b, input int line_s,
                                         input bit decimated_only);
+    /* verilator no_inline_task */
     int       level;
     int       size;
     int       i;
@@ -454,6 +460,283 @@ module mvr_tb;
   endfunction
 
   // ====================================================================
+  // Reference function
+  // ====================================================================
+
+  // The result function, for hits that the case files do not hold. At
+  // load time it is run over every case hit against results.hex.
+  // Inlined at every call, as Verilator does by default, these nested
+  // calls give C++ that the compiler takes over half an hour on. The
+  // arithmetic is therefore pure and kept out of line, and the row lines
+  // are looked up once a hit into an 8 x 8 table of displacements.
+  int reference_gaps;
+
+  function automatic longint sign_extend(input longint value, input int width);
+    longint shifted;
+    shifted = value << (64 - width);
+    return shifted >>> (64 - width);
+  endfunction
+
+  function automatic longint record_field(input bit [511:0] record, input int low);
+    return sign_extend(longint'(record[low +: 20]), 20);
+  endfunction
+
+  // Fields low, low + stride and low + 2 stride hold the values at
+  // corners 0, 1 and 2 of the base triangle
+  function automatic longint base_value(input bit [511:0] record, input int low, input int stride,
+                                        input int level, input int a, input int b);
+    longint value0;
+    longint value1;
+    longint value2;
+    value0 = record_field(record, low);
+    value1 = record_field(record, low + stride);
+    value2 = record_field(record, low + 2 * stride);
+    return value0 + (((value1 - value0) * a + (value2 - value0) * b) >>> level);
+  endfunction
+
+  // Vertex (a, b) of the table sits at column a - i + 3 and row b - j + 3
+  function automatic longint table_entry(input bit [703:0] table_bits, input int a, input int b, input int i,
+                                         input int j);
+    return longint'(table_bits[11 * (8 * (b - j + 3) + a - i + 3) +: 11]);
+  endfunction
+
+  function automatic bit [62:0] displaced_vertex(input bit [511:0] record, input int level, input int a,
+                                                 input int b, input longint displacement);
+    /* verilator no_inline_task */
+    bit [62:0] position;
+    longint    scale;
+    longint    base;
+    longint    direction;
+    scale = displacement + (displacement >> 10);
+    for (int c = 0; c < 3; c++) begin
+      base      = base_value(record, 20 * c, 60, level, a, b);
+      direction = base_value(record, 180 + 20 * c, 60, level, a, b);
+      position[21 * c +: 21] = 21'(base + ((direction * scale + 1024) >>> 11));
+    end
+    return position;
+  endfunction
+
+  function automatic longint position_component(input bit [62:0] position, input int c);
+    return sign_extend(longint'(position[21 * c +: 21]), 21);
+  endfunction
+
+  function automatic bit [62:0] vertex_position(input bit [511:0] record, input int level, input bit [2:0] decimate,
+                                                input int a, input int b, input int i, input int j,
+                                                input bit [703:0] table_bits);
+    /* verilator no_inline_task */
+    int        size;
+    int        left_a;
+    int        left_b;
+    int        right_a;
+    int        right_b;
+    bit [62:0] left;
+    bit [62:0] right;
+    bit [62:0] position;
+    size = 1 << level;
+    if (decimate[0] && b == 0 && a % 2 == 1 && a > 0 && a < size) begin
+      left_a  = a - 1;  left_b  = 0;
+      right_a = a + 1;  right_b = 0;
+    end else if (decimate[1] && a + b == size && b % 2 == 1 && b > 0 && b < size) begin
+      left_a  = a + 1;  left_b  = b - 1;
+      right_a = a - 1;  right_b = b + 1;
+    end else if (decimate[2] && a == 0 && b % 2 == 1 && b > 0 && b < size) begin
+      left_a  = 0;      left_b  = b - 1;
+      right_a = 0;      right_b = b + 1;
+    end else begin
+      return displaced_vertex(record, level, a, b, table_entry(table_bits, a, b, i, j));
+    end
+    left  = displaced_vertex(record, level, left_a, left_b, table_entry(table_bits, left_a, left_b, i, j));
+    right = displaced_vertex(record, level, right_a, right_b, table_entry(table_bits, right_a, right_b, i, j));
+    for (int c = 0; c < 3; c++)
+      position[21 * c +: 21] = 21'((position_component(left, c) + position_component(right, c) + 1) >>> 1);
+    return position;
+  endfunction
+
+  function automatic void corner_normal(input bit [511:0] record, input int level, input bit [2:0] decimate,
+                                        input int a, input int b, input int i, input int j,
+                                        input bit [703:0] table_bits, output longint normal_x,
+                                        output longint normal_y, output longint normal_z);
+    /* verilator no_inline_task */
+    bit [62:0] centre;
+    bit [62:0] ring [0:5];
+    longint    e [0:2];
+    longint    f [0:2];
+    int        ring_a;
+    int        ring_b;
+    int        size;
+    size   = 1 << level;
+    centre = vertex_position(record, level, decimate, a, b, i, j, table_bits);
+    for (int k = 0; k < 6; k++) begin
+      case (k)
+        0: begin ring_a = a + 1; ring_b = b;     end
+        1: begin ring_a = a;     ring_b = b + 1; end
+        2: begin ring_a = a - 1; ring_b = b + 1; end
+        3: begin ring_a = a - 1; ring_b = b;     end
+        4: begin ring_a = a;     ring_b = b - 1; end
+        default: begin ring_a = a + 1; ring_b = b - 1; end
+      endcase
+      if (ring_a < 0 || ring_b < 0 || ring_a + ring_b > size)
+        ring[k] = centre;
+      else
+        ring[k] = vertex_position(record, level, decimate, ring_a, ring_b, i, j, table_bits);
+    end
+    for (int c = 0; c < 3; c++) begin
+      e[c] = sign_extend(position_component(ring[0], c) - position_component(ring[3], c) +
+                         position_component(ring[5], c) - position_component(ring[2], c), 16);
+      f[c] = sign_extend(position_component(ring[1], c) - position_component(ring[4], c) +
+                         position_component(ring[2], c) - position_component(ring[5], c), 16);
+    end
+    normal_x = e[1] * f[2] - e[2] * f[1];
+    normal_y = e[2] * f[0] - e[0] * f[2];
+    normal_z = e[0] * f[1] - e[1] * f[0];
+  endfunction
+
+  // value * 2^-scale, round to nearest, ties to even; zero is +0.0
+  function automatic bit [31:0] binary32(input longint value, input int scale);
+    /* verilator no_inline_task */
+    bit              negative;
+    longint unsigned magnitude;
+    longint unsigned mantissa;
+    longint unsigned rest;
+    longint unsigned half;
+    int              top;
+    int              shift;
+    if (value == 0)
+      return 32'h0;
+    negative  = value < 0;
+    magnitude = negative ? -value : value;
+    top       = 63;
+    while (!magnitude[top])
+      top = top - 1;
+    if (top > 23) begin
+      shift    = top - 23;
+      mantissa = magnitude >> shift;
+      rest     = magnitude & ((64'd1 << shift) - 1);
+      half     = 64'd1 << (shift - 1);
+      if (rest > half || (rest == half && mantissa[0]))
+        mantissa = mantissa + 1;
+      if (mantissa[24]) begin
+        mantissa = mantissa >> 1;
+        top      = top + 1;
+      end
+    end else begin
+      mantissa = magnitude << (23 - top);
+    end
+    return {negative, 8'(top - scale + 127), mantissa[22:0]};
+  endfunction
+
+  function automatic bit [159:0] reference_result(input bit [95:0] hit, input bit [511:0] record,
+                                                  input bit [703:0] table_bits);
+    /* verilator no_inline_task */
+    int       level;
+    int       i;
+    int       j;
+    bit [2:0] decimate;
+    longint   weight [0:2];
+    int       corner_a [0:2];
+    int       corner_b [0:2];
+    longint   normal [0:2][0:2];
+    longint   shading [0:2];
+    longint   texture [0:1];
+    level     = hit[47:45];
+    i         = hit[52:48];
+    j         = hit[57:53];
+    decimate  = (level > 0) ? hit[61:59] : 3'b000;
+    weight[1] = hit[77:62];
+    weight[2] = hit[93:78];
+    weight[0] = 65535 - weight[1] - weight[2];
+    if (!hit[58]) begin
+      corner_a[0] = i;     corner_b[0] = j;
+      corner_a[1] = i + 1; corner_b[1] = j;
+      corner_a[2] = i;     corner_b[2] = j + 1;
+    end else begin
+      corner_a[0] = i + 1; corner_b[0] = j + 1;
+      corner_a[1] = i;     corner_b[1] = j + 1;
+      corner_a[2] = i + 1; corner_b[2] = j;
+    end
+    for (int corner = 0; corner < 3; corner++)
+      corner_normal(record, level, decimate, corner_a[corner], corner_b[corner], i, j, table_bits,
+                    normal[corner][0], normal[corner][1], normal[corner][2]);
+    for (int c = 0; c < 3; c++) begin
+      shading[c] = 0;
+      for (int corner = 0; corner < 3; corner++)
+        shading[c] = shading[c] + weight[corner] * normal[corner][c];
+    end
+    for (int c = 0; c < 2; c++) begin
+      texture[c] = 0;
+      for (int corner = 0; corner < 3; corner++)
+        texture[c] = texture[c] + weight[corner] *
+                     base_value(record, 360 + 20 * c, 40, level, corner_a[corner], corner_b[corner]);
+    end
+    return {binary32(texture[1], 28), binary32(texture[0], 28), binary32(shading[2], 40),
+            binary32(shading[1], 40), binary32(shading[0], 40)};
+  endfunction
+
+  // Column 8s + 8 is held by lines s and s + 1. The cases hold only the
+  // lines that a hit reads, so either one may be missing. A vertex that
+  // the hit needs and no line holds is counted in reference_gaps.
+  function automatic bit [159:0] expected_values(input bit [95:0] hit, input bit [511:0] record);
+    bit [703:0] table_bits;
+    bit [22:0]  triangle;
+    bit [30:0]  key;
+    int         size;
+    int         a;
+    int         b;
+    int         s;
+    triangle   = hit[44:22];
+    size       = 1 << hit[47:45];
+    table_bits = '0;
+    for (int y = 0; y < 8; y++)
+      for (int x = 0; x < 8; x++) begin
+        a = int'(hit[52:48]) - 3 + x;
+        b = int'(hit[57:53]) - 3 + y;
+        if (a < 0 || b < 0 || a + b > size)
+          continue;
+        s   = (a % 8 == 0 && a > 0) ? a / 8 - 1 : a / 8;
+        key = {triangle, 2'(s), 6'(b)};
+        if (!row_lookup.exists(key) && s < a / 8) begin
+          s   = a / 8;
+          key = {triangle, 2'(s), 6'(b)};
+        end
+        if (row_lookup.exists(key))
+          table_bits[11 * (8 * y + x) +: 11] = row_words[row_lookup[key]][11 * (a - 8 * s) +: 11];
+        else if (hit_needs_line_vertex(hit, a, b))
+          reference_gaps = reference_gaps + 1;
+      end
+    return reference_result(hit, record, table_bits);
+  endfunction
+
+  // Record held in a slot by setup model 0 or 1, all zero where the slot is not valid
+  function automatic bit [511:0] slot_record(input int model, input bit [5:0] slot);
+    int first;
+    if (!model_slot_valid[model][slot])
+      return '0;
+    first = model_slot_record[model][slot];
+    return {setup_words[first + 3][127:0], setup_words[first + 2][127:0], setup_words[first + 1][127:0],
+            setup_words[first][127:0]};
+  endfunction
+
+  function automatic void check_reference();
+    bit [159:0] expected;
+    int         differ;
+    differ         = 0;
+    reference_gaps = 0;
+    for (int k = 0; k < hit_count; k++) begin
+      expected = expected_values(hit_words[k], slot_record(1, hit_words[k][21:16]));
+      if (expected != result_words[k][159:0]) begin
+        differ = differ + 1;
+        if (differ <= 5)
+          report_error($sformatf("case %s: bench reference differs from results.hex on hit %0d:%s", case_name, k,
+                                 result_difference({16'h0, expected}, {16'h0, result_words[k][159:0]})));
+      end
+    end
+    if (reference_gaps != 0)
+      report_error($sformatf("case %s: %0d vertices that hits need are in no row line", case_name, reference_gaps));
+    $display("case %s: bench reference agrees with results.hex on %0d of %0d hits", case_name,
+             hit_count - differ, hit_count);
+  endfunction
+
+  // ====================================================================
   // Traffic state
   // ====================================================================
 
@@ -501,10 +784,24 @@ module mvr_tb;
   bit         resident_run;
   int         answers_sent;
 
+  // Requests held back, and one answer timed against a hit's acceptance
+  int         hold_requests;
+  int         held_row [$];
+  int         timed_row;
+  int         timed_tag;
+  int         timed_offset;
+  longint     timed_accept;
+  longint     timed_taken;
+
   // Result and miss readiness
   int         res_ready_mode;
   int         res_low_left;
   int         miss_ready_percent;
+  bit         res_window_armed;
+  bit         res_window_waiting;
+  int         res_window_offset;
+  int         res_window_length;
+  int         res_window_start_in;
 
   // Counts since the last core reset took effect
   int         hits_accepted;
@@ -545,6 +842,12 @@ module mvr_tb;
   int         fill_ready_longest_low;
   int         hit_ready_low_run;
   int         hit_ready_longest_low;
+  longint     sweep_start;
+  longint     sweep_end;
+  int         sweep_count;
+  bit         hit_ready_watch;
+  longint     hit_ready_high_log [$];
+  int         core_return_limit;
 
   // ====================================================================
   // Port samples
@@ -576,6 +879,7 @@ module mvr_tb;
   bit         sample_rvalid;
 
   // Published for the AXI tasks before each axi_clk rising edge
+  longint     axi_edge_cycle;
   bit         axi_aw_fire;
   bit         axi_w_fire;
   bit         axi_b_fire;
@@ -615,6 +919,7 @@ module mvr_tb;
     sample_bvalid       = (s_axi_bvalid === 1'b1);
     sample_rvalid       = (s_axi_rvalid === 1'b1);
     if (sample_axi_edge) begin
+      axi_edge_cycle  = cycle + 1;
       axi_aw_fire     = s_axi_awvalid && sample_awready;
       axi_w_fire      = s_axi_wvalid && sample_wready;
       axi_b_fire      = sample_bvalid && s_axi_bready;
@@ -711,15 +1016,17 @@ module mvr_tb;
         if (sample_fill_ready && fill_ready_return < 0)
           fill_ready_return = cycle;
         if (hit_ready_return >= 0 && fill_ready_return >= 0) begin
-          core_quiet = 1'b0;
-          core_phase = 0;
+          core_quiet        = 1'b0;
+          core_phase        = 0;
+          core_return_limit = SWEEP_CYCLES + SWEEP_SLACK;
           $display("core reset: hit_ready back %0d and fill_ready back %0d cycles after release",
                    hit_ready_return - core_q0, fill_ready_return - core_q0);
-        end else if (cycle > core_q0 + SWEEP_CYCLES + SWEEP_SLACK) begin
+        end else if (cycle > core_q0 + core_return_limit) begin
           report_error($sformatf("hit_ready or fill_ready not back %0d cycles after rst_n was released",
                                  cycle - core_q0));
-          core_quiet = 1'b0;
-          core_phase = 0;
+          core_quiet        = 1'b0;
+          core_phase        = 0;
+          core_return_limit = SWEEP_CYCLES + SWEEP_SLACK;
         end
       end
     end
@@ -783,8 +1090,9 @@ module mvr_tb;
 
   function automatic bit [175:0] expected_result(input [95:0] hit, input int source,
                                                  output bit mismatch, output bit invalid);
-    bit [5:0] slot;
-    bit [5:0] case_slot;
+    bit [5:0]   slot;
+    bit [5:0]   case_slot;
+    bit [175:0] expected;
     slot     = hit[21:16];
     mismatch = 1'b0;
     invalid  = 1'b0;
@@ -793,8 +1101,12 @@ module mvr_tb;
       return {hit[15:0], 160'b0};
     end
     if (source < 0) begin
-      report_error($sformatf("bench has no expected result for hit %h", hit));
-      return '0;
+      reference_gaps = 0;
+      expected       = {hit[15:0], expected_values(hit, slot_record(0, slot))};
+      if (reference_gaps != 0)
+        report_error($sformatf("bench holds no row line for %0d vertices of hit %h", reference_gaps, hit));
+      mismatch = (model_slot_triangle[0][slot] != hit[44:22]);
+      return expected;
     end
     case_slot = hit_words[source][21:16];
     if (!model_slot_valid[1][case_slot] ||
@@ -839,6 +1151,8 @@ module mvr_tb;
     end
     if (sample_hit_data[95:94] != 2'b00)
       expected_error_reserved = 1'b1;
+    if (tag == timed_tag)
+      timed_accept = cycle;
     note_line_demand(sample_hit_data);
     deferred_hit.push_back(sample_hit_data);
     deferred_accept.push_back(cycle);
@@ -883,6 +1197,7 @@ module mvr_tb;
   // Line (s, b) holds a needed vertex that no other line holds, so the
   // hit must read it
   function automatic bit hit_must_read(input [95:0] hit, input int line_b, input int line_s);
+    /* verilator no_inline_task */
     int size;
     size = 1 << hit[47:45];
     for (int a = 8 * line_s; a <= 8 * line_s + 8 && a + line_b <= size; a++)
@@ -893,6 +1208,7 @@ module mvr_tb;
 
   // Vertex (a, b) is needed: the line test on a one-column line
   function automatic bit hit_needs_line_vertex(input [95:0] hit, input int a, input int b);
+    /* verilator no_inline_task */
     int        level;
     int        size;
     int        i;
@@ -1002,6 +1318,12 @@ module mvr_tb;
       report_error($sformatf("miss request for line %s, which the case does not hold", line_name(key)));
       return;
     end
+    if (hold_requests != 0) begin
+      held_row.push_back(row_lookup[key]);
+      if (hold_requests > 0)
+        hold_requests = hold_requests - 1;
+      return;
+    end
     case (answer_delay_mode)
       0:       delay = random_range(1, 6);
       1:       delay = random_percent(30) ? random_range(36, 44) : random_range(1, 12);
@@ -1016,6 +1338,10 @@ module mvr_tb;
     int errors_before;
     if (fill_kind == 1)
       answers_sent = answers_sent + 1;
+    if (fill_kind == 2) begin
+      answers_sent = answers_sent + 1;
+      timed_taken  = cycle;
+    end
     if (!sample_fill_data[159])
       if (!filled_at.exists(fill_line_key(sample_fill_data)))
         filled_at[fill_line_key(sample_fill_data)] = cycle;
@@ -1102,6 +1428,17 @@ module mvr_tb;
       return;
     fill_valid = 1'b0;
     fill_data  = {random_next(), random_next(), random_next(), random_next(), random_next()};
+    // Offset 0 puts the answer beside the hit, so both can be taken at one edge
+    if (timed_row >= 0 &&
+        ((timed_offset == 0 && hit_valid && hit_data[15:0] == timed_tag) ||
+         (timed_offset > 0 && timed_accept >= 0 && cycle >= timed_accept + timed_offset - 1))) begin
+      fill_valid  = 1'b1;
+      fill_data   = row_words[timed_row];
+      fill_kind   = 2;
+      fill_source = timed_row;
+      timed_row   = -1;
+      return;
+    end
     if (random_percent(fill_gap_percent))
       return;
     best = -1;
@@ -1126,6 +1463,27 @@ module mvr_tb;
   function automatic void drive_readies();
     case (res_ready_mode)
       0: res_ready = 1'b1;
+
+      // One low window, placed after the next hit taken
+      2: begin
+        if (res_window_armed && sample_hit_fire) begin
+          res_window_armed    = 1'b0;
+          res_window_waiting  = 1'b1;
+          res_window_start_in = res_window_offset;
+        end
+        if (res_window_waiting) begin
+          if (res_window_start_in == 0) begin
+            res_window_waiting = 1'b0;
+            res_low_left       = res_window_length;
+          end else begin
+            res_window_start_in = res_window_start_in - 1;
+          end
+        end
+        res_ready = (res_low_left == 0);
+        if (res_low_left > 0)
+          res_low_left = res_low_left - 1;
+      end
+
       default: begin
         if (res_low_left > 0) begin
           res_ready    = 1'b0;
@@ -1178,8 +1536,15 @@ module mvr_tb;
       if (fill_ready_low_run > fill_ready_longest_low)
         fill_ready_longest_low = fill_ready_low_run;
     end else begin
+      if (fill_ready_low_run >= SWEEP_CYCLES - SWEEP_SLACK) begin
+        sweep_start = cycle - fill_ready_low_run;
+        sweep_end   = cycle;
+        sweep_count = sweep_count + 1;
+      end
       fill_ready_low_run = 0;
     end
+    if (hit_ready_watch && sample_hit_ready)
+      hit_ready_high_log.push_back(cycle);
     if (!sample_hit_ready) begin
       hit_ready_low_run = hit_ready_low_run + 1;
       if (hit_ready_low_run > hit_ready_longest_low)
@@ -1357,6 +1722,183 @@ module mvr_tb;
     answer_delay_mode  = 0;
     res_ready_mode     = 0;
     miss_ready_percent = 100;
+  endfunction
+
+  // ====================================================================
+  // Bench-made triangles
+  // ====================================================================
+
+  bit [22:0] made_triangle;
+
+  // Consecutive IDs differ in bits 2:0, so the lines of up to eight made
+  // triangles never share a bank and set.
+  function automatic bit [22:0] free_triangle();
+    bit used;
+    used = 1'b1;
+    while (used) begin
+      made_triangle = made_triangle + 1;
+      used          = row_lookup.exists({made_triangle, 2'd0, 6'd0});
+      for (int k = 0; k < hit_count && !used; k++)
+        used = (hit_words[k][44:22] == made_triangle);
+    end
+    return made_triangle;
+  endfunction
+
+  function automatic int random_displacement();
+    case (random_next() % 8)
+      0:       return random_percent(50) ? 0 : 2047;
+      1:       return random_percent(50) ? 1023 : 1024;
+      default: return random_next() % 2048;
+    endcase
+  endfunction
+
+  // A record for the slot and every row line of a new triangle. Both are
+  // held for the decoder and the reference; nothing is queued.
+  function automatic int make_triangle(input int level, input bit [5:0] slot, input int value_bits,
+                                       output bit [22:0] triangle);
+    bit [511:0] record;
+    bit [159:0] word;
+    int         size;
+    int         lines;
+    int         first;
+    int         displacement [0:32];
+    size     = 1 << level;
+    triangle = free_triangle();
+    record   = '0;
+    for (int field = 0; field < 24; field++)
+      record[20 * field +: 20] = 20'(sign_extend(random_next(), value_bits));
+    first = setup_total;
+    if (first + 4 > SETUP_LIMIT || row_total + 4 * (size + 1) > ROW_LIMIT) begin
+      report_error("bench-made triangles overflow the bench's tables");
+      return 0;
+    end
+    for (int beat = 0; beat < 4; beat++)
+      setup_words[first + beat] = {1'b1, triangle, 2'(beat), slot, record[128 * beat +: 128]};
+    setup_total = first + 4;
+    for (int b = 0; b <= size; b++) begin
+      for (int a = 0; a <= size - b; a++)
+        displacement[a] = random_displacement();
+      lines = (size - b + 7) / 8;
+      if (lines < 1)
+        lines = 1;
+      for (int s = 0; s < lines; s++) begin
+        // Bits 127:99 are stored but unused, so they get random values
+        word          = {1'b0, triangle, 2'(s), 6'(b), 128'b0};
+        word[127:96]  = random_next();
+        word[98:96]   = 3'b000;
+        for (int k = 0; k <= 8; k++)
+          if (8 * s + k <= size - b)
+            word[11 * k +: 11] = 11'(displacement[8 * s + k]);
+        row_words[row_total]                  = word;
+        row_lookup[{triangle, 2'(s), 6'(b)}] = row_total;
+        row_total                             = row_total + 1;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic void push_record(input int first);
+    for (int beat = 0; beat < 4; beat++) begin
+      preload_queue.push_back(setup_words[first + beat]);
+      preload_source.push_back(first + beat);
+    end
+  endfunction
+
+  function automatic void push_triangle_lines(input bit [22:0] triangle, input int level);
+    bit [30:0] key;
+    for (int b = 0; b <= (1 << level); b++)
+      for (int s = 0; s < 4; s++) begin
+        key = {triangle, 2'(s), 6'(b)};
+        if (row_lookup.exists(key)) begin
+          preload_queue.push_back(row_words[row_lookup[key]]);
+          preload_source.push_back(-1);
+        end
+      end
+  endfunction
+
+  // Lines a hit may read, as keys
+  function automatic void hit_lines(input bit [95:0] hit, input bit must_read, ref bit [30:0] keys [$]);
+    keys.delete();
+    for (int b = int'(hit[57:53]) - 2; b <= int'(hit[57:53]) + 3; b++)
+      for (int s = 0; s < 4; s++)
+        if (b >= 0 && hit_needs_line(hit, b, s, 1'b0) && (!must_read || hit_must_read(hit, b, s)))
+          keys.push_back({hit[44:22], 2'(s), 6'(b)});
+  endfunction
+
+  function automatic bit [95:0] hit_word(input bit [5:0] slot, input bit [22:0] triangle, input int level,
+                                         input int i, input int j, input bit down, input bit [2:0] decimate,
+                                         input bit [31:0] choice, input bit [31:0] first, input bit [31:0] second);
+    /* verilator no_inline_task */
+    bit [15:0] u;
+    bit [15:0] v;
+    case (choice % 8)
+      0: begin
+        u = first;
+        v = second;
+      end
+      1: begin
+        u = first[0] ? 16'hFFFF : 16'h0;
+        v = 16'hFFFF - u;
+      end
+      default: begin
+        u = first;
+        v = second % (32'h10000 - u);
+      end
+    endcase
+    return {2'b00, v, u, decimate, down, 5'(j), 5'(i), 3'(level), triangle, slot, 16'h0};
+  endfunction
+
+  function automatic bit [95:0] make_hit(input bit [5:0] slot, input bit [22:0] triangle, input int level,
+                                         input int i, input int j, input bit down, input bit [2:0] decimate);
+    bit [31:0] choice;
+    bit [31:0] first;
+    bit [31:0] second;
+    choice = random_next();
+    first  = random_next();
+    second = random_next();
+    return hit_word(slot, triangle, level, i, j, down, decimate, choice, first, second);
+  endfunction
+
+  // Slots that no case hit names
+  function automatic void spare_slots(ref int slots [$]);
+    bit named [0:63];
+    slots.delete();
+    for (int slot = 0; slot < 64; slot++)
+      named[slot] = 1'b0;
+    for (int k = 0; k < hit_count; k++)
+      named[hit_words[k][21:16]] = 1'b1;
+    for (int slot = 63; slot >= 0; slot--)
+      if (!named[slot])
+        slots.push_back(slot);
+  endfunction
+
+  task automatic wait_held(input int count, input string what, input int limit);
+    int waited;
+    waited = 0;
+    while (held_row.size() < count) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit)
+        finish_fail($sformatf("%s: %0d requests held, %0d expected after %0d cycles", what, held_row.size(), count,
+                              limit));
+    end
+  endtask
+
+  task automatic wait_answers(input int count, input string what, input int limit);
+    int waited;
+    waited = 0;
+    while (answers_sent < count) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit)
+        finish_fail($sformatf("%s: fill not taken after %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic void release_held(input int index, input int delay);
+    answer_due.push_back(cycle + delay);
+    answer_row.push_back(held_row[index]);
+    held_row.delete(index);
   endfunction
 
   // ====================================================================
@@ -1590,6 +2132,8 @@ module mvr_tb;
       if (rate > 12.0 / lanes + 0.001)
         report_error($sformatf("resident rate %0.2f cycles per hit, slower than %0.2f", rate, 12.0 / lanes));
     end
+    if (name == "seam")
+      column_sweep();
     check_counters();
     run_summary();
   endtask
@@ -1773,6 +2317,14 @@ module mvr_tb;
     $display("miss: %0d requests for %0d distinct lines, %0d STATUS reads saw a parked hit",
              misses_sent, requested_lines.num(), status_parked_reads);
     check_counters();
+
+    answer_delay_mode = 0;
+    hit_gap_percent   = 0;
+    hit_pause_percent = 0;
+    fill_around_parking();
+    if (answers_sent != misses_sent)
+      report_error($sformatf("%0d requests but %0d answers after the timing pairs", misses_sent, answers_sent));
+    check_counters();
     run_summary();
   endtask
 
@@ -1817,6 +2369,8 @@ module mvr_tb;
     if (hit_queue.size() == 0)
       report_error("the slot rewrites ran after the traffic had ended");
     wait_idle("resident hits under backpressure", 300 * hit_count + 4000);
+    check_counters();
+    res_ready_windows();
     check_counters();
     run_summary();
   endtask
@@ -2127,6 +2681,10 @@ module mvr_tb;
       report_error($sformatf("two CONTROL writes during one invalidate gave %0d invalidates", rises));
     wait_idle("hits around the merged invalidate", 200 * hit_count + 4000);
     check_counters();
+
+    answer_delay_mode = 0;
+    invalidate_with_requests();
+    check_counters();
     run_summary();
   endtask
 
@@ -2208,6 +2766,8 @@ module mvr_tb;
     start_up();
     core_reset_in_traffic(1'b0);
     core_reset_in_traffic(1'b1);
+    for (int round = 0; round < 6; round++)
+      reset_between_beats(round % 2, 8 + 2 * (round / 2), round);
 
     // Setup again, then every hit
     push_setup();
@@ -2352,6 +2912,602 @@ module mvr_tb;
   endtask
 
   // ====================================================================
+  // Directed cases
+  // ====================================================================
+
+  // The first hit's answer for its one missing line is held back, then sent
+  // so that it is taken 0 to 10 cycles after a second hit that needs the
+  // same line, around the second hit's tag read and parking. Offset 0
+  // offers the answer beside the second hit.
+  task automatic fill_around_parking();
+    int        slots [$];
+    int        first;
+    int        level;
+    int        size;
+    int        i;
+    int        j;
+    bit        down;
+    bit [22:0] triangle;
+    bit [95:0] hit;
+    bit [30:0] keys [$];
+    bit [30:0] line;
+    int        second_tag;
+    int        misses_before;
+    int        requests;
+    int        taken_at;
+    string     again;
+    spare_slots(slots);
+    if (slots.size() == 0)
+      finish_fail("no slot left for the fill timing pairs");
+    again = "";
+    for (int offset = 0; offset <= 10; offset++) begin
+      level = 3 + offset % 3;
+      size  = 1 << level;
+      first = make_triangle(level, slots[0], 20, triangle);
+      push_record(first);
+      down = random_percent(50);
+      j    = random_range(0, size - 1 - down);
+      i    = random_range(0, size - 1 - down - j);
+      hit  = make_hit(slots[0], triangle, level, i, j, down, 3'(random_next()));
+      hit_lines(hit, 1'b1, keys);
+      line = keys[offset % keys.size()];
+      hit_lines(hit, 1'b0, keys);
+      foreach (keys[k])
+        if (keys[k] != line) begin
+          preload_queue.push_back(row_words[row_lookup[keys[k]]]);
+          preload_source.push_back(-1);
+        end
+      wait_fills("lines of the timing pair", 1000);
+      wait_cycles(12);
+
+      // First hit: its one request is held
+      misses_before = misses_sent;
+      hold_requests = -1;
+      void'(push_hit(hit, -1));
+      wait_held(1, "first hit of the timing pair", 400);
+      wait_cycles(12);
+      if (held_row.size() != 1 || fill_line_key(row_words[held_row[0]]) != line)
+        report_error($sformatf("offset %0d: first hit sent %0d requests, expected one for line %s", offset,
+                               held_row.size(), line_name(line)));
+
+      // Second hit, with the held answer timed against it
+      timed_row    = held_row[0];
+      held_row.delete(0);
+      timed_offset = offset;
+      timed_accept = -1;
+      timed_taken  = -1;
+      second_tag   = push_hit(hit, -1);
+      timed_tag    = second_tag;
+      while (timed_taken < 0) begin
+        @(posedge clk);
+        if (cycle > last_progress_cycle + 400)
+          finish_fail($sformatf("offset %0d: held answer for line %s not taken", offset, line_name(line)));
+      end
+      taken_at = int'(timed_taken - timed_accept);
+      wait_cycles(16);
+      hold_requests = 0;
+      while (held_row.size() > 0)
+        release_held(0, random_range(1, 6));
+      wait_result(second_tag, $sformatf("second hit of the timing pair at offset %0d", offset), 2000);
+      wait_idle("timing pair", 2000);
+      timed_tag = -1;
+
+      // A tag read three edges after acceptance surely saw the line missing
+      requests = misses_sent - misses_before;
+      if (requests > 2)
+        report_error($sformatf("offset %0d: %0d requests for line %s from two hits", offset, requests,
+                               line_name(line)));
+      if (taken_at >= 3 && requests < 2)
+        report_error($sformatf("offset %0d: fill taken %0d cycles after the second hit (cycle %0d), which did not request line %s",
+                               offset, taken_at, timed_taken, line_name(line)));
+      if (requests == 2)
+        again = {again, $sformatf(" %0d", taken_at)};
+      if (taken_at != offset)
+        $display("miss: timing pair %0d had its fill taken %0d cycles after the second hit", offset, taken_at);
+    end
+    $display("miss: second hit requested the line again with the fill taken at offsets%s", again);
+  endtask
+
+  // STATUS read continuously, with the cycles of each read
+  bit        status_log_stop;
+  longint    status_log_address [$];
+  longint    status_log_answer  [$];
+  bit [31:0] status_log_value   [$];
+
+  task automatic log_status();
+    bit [31:0] status;
+    longint    address_cycle;
+    while (!status_log_stop) begin
+      address_cycle = cycle;
+      read_register(REG_STATUS, status);
+      status_log_address.push_back(address_cycle);
+      status_log_answer.push_back(cycle);
+      status_log_value.push_back(status);
+    end
+  endtask
+
+  // Two hits and a copy of each miss at least five lines, all requests
+  // held. After the CONTROL write each line gets one answer, which lets
+  // the hits finish, and the duplicate requests are then answered one at a
+  // time, so the invalidate waits with 4 to 7 requests open and no hit
+  // parked.
+  task automatic invalidate_with_requests();
+    int        slots [$];
+    int        first;
+    bit [22:0] triangle;
+    bit [95:0] hit [0:1];
+    int        tags [$];
+    bit [30:0] must [$];
+    bit        answered [bit [30:0]];
+    int        earlier [bit [30:0]];
+    int        held_before;
+    int        distinct;
+    int        outstanding;
+    int        answers_before;
+    int        sweeps_before;
+    int        stable;
+    int        waited;
+    int        late_status;
+    int        high_reads;
+    int        low_reads;
+    int        again;
+    int        hit_tag;
+    int        index;
+    int        parked [$];
+    longint    release_cycle;
+    longint    write_done;
+    longint    last_answer;
+    bit        reported;
+    spare_slots(slots);
+    if (slots.size() == 0)
+      finish_fail("no slot left for the invalidate with requests open");
+    first = make_triangle(5, slots[0], 20, triangle);
+    push_record(first);
+    wait_fills("record for the invalidate with requests open", 400);
+    hit[0] = make_hit(slots[0], triangle, 5, 7, 4, 1'b0, 3'b000);
+    hit[1] = make_hit(slots[0], triangle, 5, 16, 9, 1'b1, 3'b000);
+
+    // Up to four hits parked, every request held
+    hold_requests = -1;
+    for (int k = 0; k < 4; k++)
+      tags.push_back(push_hit(hit[k / 2], -1));
+    stable      = 0;
+    held_before = 0;
+    while (stable < 40) begin
+      @(posedge clk);
+      stable      = (held_row.size() == held_before && !sample_hit_fire) ? stable + 1 : 0;
+      held_before = held_row.size();
+    end
+    foreach (tags[k])
+      if (pending_accept.exists(tags[k]))
+        parked.push_back(tags[k]);
+    $display("axi: %0d of 4 missing hits taken before the CONTROL write", parked.size());
+    foreach (held_row[k])
+      answered[fill_line_key(row_words[held_row[k]])] = 1'b0;
+    distinct    = answered.num();
+    outstanding = held_row.size();
+    $display("axi: %0d requests for %0d distinct lines open at the CONTROL write", outstanding, distinct);
+    if (distinct < 5 || outstanding - distinct < 4)
+      report_error($sformatf("only %0d requests for %0d lines open before the invalidate", outstanding, distinct));
+
+    // The write, then a hit on the same lines offered throughout
+    hit_lines(hit[0], 1'b1, must);
+    foreach (must[k])
+      earlier[must[k]] = requested_lines.exists(must[k]) ? requested_lines[must[k]] : 0;
+    sweeps_before = sweep_count;
+    write_register(REG_CONTROL, 32'h0000_0001, 4'b0001, RESP_OKAY);
+    write_done = cycle;
+    hit_ready_high_log.delete();
+    hit_ready_watch = 1'b1;
+    hit_tag = push_hit(hit[0], -1);
+    status_log_stop = 1'b0;
+    status_log_address.delete();
+    status_log_answer.delete();
+    status_log_value.delete();
+    fork
+      log_status();
+    join_none
+    wait_cycles(40);
+
+    // One answer a line, then the duplicates one at a time
+    for (int round = 0; round < 2; round++) begin
+      while (held_row.size() > 0) begin
+        index = -1;
+        for (int k = 0; k < held_row.size() && index < 0; k++)
+          if (round == 1 || !answered[fill_line_key(row_words[held_row[k]])])
+            index = k;
+        if (index < 0)
+          break;
+        answered[fill_line_key(row_words[held_row[index]])] = 1'b1;
+        answers_before = answers_sent;
+        release_cycle  = cycle;
+        release_held(index, 0);
+        wait_answers(answers_before + 1, "answer during the invalidate", 2000);
+        last_answer = cycle;
+        if (last_answer > release_cycle + 20)
+          report_error($sformatf("answer offered at cycle %0d while the invalidate waited was taken only at %0d",
+                                 release_cycle, last_answer));
+        wait_cycles(round == 0 ? 3 : 16);
+      end
+      if (round == 0)
+        foreach (parked[k])
+          wait_result(parked[k], "parked hit during the invalidate", 2000);
+    end
+    hold_requests = 0;
+
+    // The sweep follows the last answer
+    waited = 0;
+    while (sweep_count == sweeps_before || sweep_end <= last_answer) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 3000) begin
+        report_error($sformatf("no tag sweep after the last answer at cycle %0d", last_answer));
+        break;
+      end
+    end
+    wait_result(hit_tag, "hit offered during the invalidate", 4000);
+    status_log_stop = 1'b1;
+    wait (!axi_busy);
+    hit_ready_watch = 1'b0;
+    $display("axi: CONTROL write answered at cycle %0d, last answer taken at %0d, sweep from %0d to %0d",
+             write_done, last_answer, sweep_start, sweep_end);
+    if (sweep_count != sweeps_before + 1)
+      report_error($sformatf("%0d tag sweeps after the CONTROL write, expected one", sweep_count - sweeps_before));
+    if (sweep_start <= last_answer)
+      report_error($sformatf("tag sweep from cycle %0d began before the last answer was taken at %0d",
+                             sweep_start, last_answer));
+    if (sweep_end - sweep_start < SWEEP_CYCLES || sweep_end - sweep_start > SWEEP_CYCLES + SWEEP_SLACK)
+      report_error($sformatf("fill_ready low for %0d cycles in the invalidate sweep", sweep_end - sweep_start));
+
+    // hit_ready stays low from the write to the end of the sweep
+    reported = 1'b0;
+    foreach (hit_ready_high_log[k])
+      if (!reported && hit_ready_high_log[k] > write_done + 1 && hit_ready_high_log[k] < sweep_end - 1) begin
+        report_error($sformatf("hit_ready high at cycle %0d, during the invalidate (write answered at %0d, sweep ended at %0d)",
+                               hit_ready_high_log[k], write_done, sweep_end));
+        reported = 1'b1;
+      end
+
+    // STATUS bit 1 stays high until the sweep has run
+    high_reads  = 0;
+    low_reads   = 0;
+    late_status = 0;
+    foreach (status_log_value[k]) begin
+      if (status_log_address[k] >= write_done + 2 && status_log_answer[k] <= sweep_end - 2) begin
+        high_reads = high_reads + 1;
+        if (!status_log_value[k][1] && late_status == 0) begin
+          report_error($sformatf("STATUS %h read from cycle %0d to %0d, before the sweep ended at %0d",
+                                 status_log_value[k], status_log_address[k], status_log_answer[k], sweep_end));
+          late_status = 1;
+        end
+      end
+      if (status_log_address[k] >= sweep_end + 4) begin
+        low_reads = low_reads + 1;
+        if (status_log_value[k][1] && late_status < 2) begin
+          report_error($sformatf("STATUS %h read at cycle %0d, after the sweep ended at %0d",
+                                 status_log_value[k], status_log_address[k], sweep_end));
+          late_status = 2;
+        end
+      end
+    end
+    if (high_reads < 10 || low_reads < 1)
+      report_error($sformatf("only %0d STATUS reads during the invalidate and %0d after it", high_reads, low_reads));
+
+    // The same lines miss again
+    again = 0;
+    foreach (must[k])
+      if (requested_lines.exists(must[k]) && requested_lines[must[k]] > earlier[must[k]])
+        again = again + 1;
+    $display("axi: %0d STATUS reads with bit 1 high; %0d of %0d lines requested again after the invalidate",
+             high_reads, again, must.size());
+    if (again != must.size())
+      report_error($sformatf("after the invalidate only %0d of the %0d lines the hit must read were requested again",
+                             again, must.size()));
+    wait_idle("hits after the invalidate with requests open", 4000);
+  endtask
+
+  // CONTROL writes of bit 0 and HITS reads offered at every axi_clk edge
+  // across a core reset, until one of each is taken after the sweep has
+  // begun. The write taken then must start one invalidate after the sweep.
+  bit stream_done;
+
+  task automatic axi_stream_across_reset();
+    int     aw_taken;
+    int     w_taken;
+    int     ar_taken;
+    int     b_taken;
+    int     r_taken;
+    int     pairs;
+    int     writes_after;
+    int     reads_after;
+    int     waited;
+    bit     aw_open;
+    bit     w_open;
+    bit     ar_open;
+    bit     offering;
+    bit     after;
+    longint read_edges [$];
+    bit     read_after [$];
+    longint taken_edges [$];
+    string  taken_names [$];
+    longint edge_cycle;
+    longint read_edge;
+    longint offset;
+    string  edges;
+    axi_acquire();
+    @(posedge axi_clk);
+    #(DRIVE_NS);
+    s_axi_awaddr  = REG_CONTROL;
+    s_axi_wdata   = 32'h0000_0001;
+    s_axi_wstrb   = 4'b0001;
+    s_axi_araddr  = REG_HITS;
+    s_axi_bready  = 1'b1;
+    s_axi_rready  = 1'b1;
+    aw_open       = 1'b1;
+    w_open        = 1'b1;
+    ar_open       = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_arvalid = 1'b1;
+    offering      = 1'b1;
+    aw_taken      = 0;
+    w_taken       = 0;
+    ar_taken      = 0;
+    b_taken       = 0;
+    r_taken       = 0;
+    pairs         = 0;
+    writes_after  = 0;
+    reads_after   = 0;
+    waited        = 0;
+    while (offering || aw_open || w_open || ar_open || b_taken < pairs || r_taken < ar_taken) begin
+      @(posedge axi_clk);
+      edge_cycle = axi_edge_cycle;
+      after      = (core_phase == 2 && edge_cycle > core_q0);
+      if (axi_aw_fire) begin
+        aw_open  = 1'b0;
+        aw_taken = aw_taken + 1;
+        taken_edges.push_back(edge_cycle);
+        taken_names.push_back("CONTROL write address");
+      end
+      if (axi_w_fire) begin
+        w_open  = 1'b0;
+        w_taken = w_taken + 1;
+        taken_edges.push_back(edge_cycle);
+        taken_names.push_back("CONTROL write data");
+      end
+      if (axi_ar_fire) begin
+        ar_open  = 1'b0;
+        ar_taken = ar_taken + 1;
+        read_edges.push_back(edge_cycle);
+        read_after.push_back(after);
+        taken_edges.push_back(edge_cycle);
+        taken_names.push_back("HITS read address");
+        if (after)
+          reads_after = reads_after + 1;
+      end
+      if ((aw_taken < w_taken ? aw_taken : w_taken) > pairs) begin
+        pairs = pairs + 1;
+        if (after) begin
+          writes_after      = writes_after + 1;
+          core_return_limit = 2 * (SWEEP_CYCLES + SWEEP_SLACK) + 8;
+        end
+      end
+      if (axi_b_fire) begin
+        b_taken = b_taken + 1;
+        if (axi_bresp_seen != RESP_OKAY)
+          report_error($sformatf("CONTROL write across the core reset answered %b", axi_bresp_seen));
+      end
+      if (axi_r_fire) begin
+        r_taken   = r_taken + 1;
+        read_edge = read_edges.pop_front();
+        if (axi_rresp_seen != RESP_OKAY)
+          report_error($sformatf("HITS read across the core reset answered %b", axi_rresp_seen));
+        if (read_after.pop_front() && axi_rdata_seen != 0)
+          report_error($sformatf("HITS read taken at cycle %0d, after the core reset, gave %0d", read_edge,
+                                 axi_rdata_seen));
+      end
+      #(DRIVE_NS);
+      if (writes_after > 0 && reads_after > 0)
+        offering = 1'b0;
+      if (!aw_open && ((offering && aw_taken == w_taken) || aw_taken < w_taken)) aw_open = 1'b1;
+      if (!w_open && ((offering && w_taken == aw_taken) || w_taken < aw_taken))  w_open  = 1'b1;
+      if (!ar_open && offering)                                                 ar_open = 1'b1;
+      s_axi_awvalid = aw_open;
+      s_axi_wvalid  = w_open;
+      s_axi_arvalid = ar_open;
+      waited = waited + 1;
+      if (waited > AXI_TIMEOUT)
+        finish_fail("AXI traffic across the core reset not finished");
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_busy     = 1'b0;
+
+    // Nothing taken from the effect edge until the sweep begins
+    edges = "";
+    foreach (taken_edges[k]) begin
+      offset = (taken_edges[k] > core_q0) ? taken_edges[k] - core_q0 : taken_edges[k] - core_r0;
+      edges  = {edges, $sformatf(" %s%s%0d", (taken_edges[k] > core_q0) ? "Q0" : "R0", (offset < 0) ? "-" : "+",
+                                 (offset < 0) ? -offset : offset)};
+    end
+    foreach (taken_edges[k])
+      if (taken_edges[k] > core_r0 + CORE_EFFECT && taken_edges[k] <= core_q0)
+        report_error($sformatf("%s taken at cycle %0d, %0d edges after R0 of the core reset (released at %0d)",
+                               taken_names[k], taken_edges[k], taken_edges[k] - core_r0, core_q0));
+    $display("reset_core: across the reset %0d CONTROL writes and %0d HITS reads taken, %0d and %0d after the sweep began",
+             pairs, ar_taken, writes_after, reads_after);
+    $display("reset_core: handshakes at%s (R0 is the first edge with rst_n low, Q0 the first with it high)", edges);
+    stream_done = 1'b1;
+  endtask
+
+  // A core reset between beats 1 and 2 of a record; the decoder then sends
+  // beats 2 and 3 as if nothing had happened
+  task automatic reset_between_beats(input bit r2_on_axi_edge, input int lead, input int slot_index);
+    int        slots [$];
+    int        donor;
+    int        first;
+    int        rises;
+    int        waited;
+    bit [5:0]  slot;
+    bit [22:0] triangle;
+    bit [95:0] hit;
+    spare_slots(slots);
+    donor = -1;
+    for (int k = 0; k < hit_count && donor < 0; k++)
+      if (model_slot_valid[1][hit_words[k][21:16]])
+        donor = k;
+    if (slots.size() == 0 || donor < 0)
+      finish_fail("no slot or record left for the reset between setup beats");
+    slot     = slots[slot_index % slots.size()];
+    first    = model_slot_record[1][hit_words[donor][21:16]];
+    triangle = setup_words[first][158:136];
+    push_setup_beat(first, 0, slot, triangle);
+    push_setup_beat(first, 1, slot, triangle);
+    wait_fills("beats 0 and 1", 400);
+    wait_cycles(2);
+
+    stream_done = 1'b0;
+    fork
+      axi_stream_across_reset();
+    join_none
+    wait_cycles(lead);
+    #(DRIVE_NS);
+    if ((axi_clk === 1'b0) != r2_on_axi_edge) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+    end
+    rst_n = 1'b0;
+    $display("reset_core: rst_n asserted between setup beats 1 and 2 of slot %0d (R2 %s)", slot,
+             r2_on_axi_edge ? "on an axi_clk edge" : "between axi_clk edges");
+    wait_cycles(6);
+    #(DRIVE_NS);
+    rst_n  = 1'b1;
+    waited = 0;
+    while (!stream_done) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 4000)
+        finish_fail("AXI traffic across the core reset not finished");
+    end
+    watch_invalidate("CONTROL write taken in the reset sweep", rises);
+    if (rises != 1)
+      report_error($sformatf("CONTROL write taken in the reset sweep gave %0d invalidates", rises));
+    while (core_phase != 0)
+      @(posedge clk);
+
+    // Beats 2 and 3 open no sequence, so the slot stays invalid
+    push_setup_beat(first, 2, slot, triangle);
+    push_setup_beat(first, 3, slot, triangle);
+    wait_fills("beats 2 and 3 after the reset", 400);
+    if (!expected_error_sequence || model_slot_valid[0][slot])
+      report_error("bench setup model did not expect a sequence error");
+    expect_error_register("beats 2 and 3 after the reset");
+    hit        = hit_words[donor];
+    hit[21:16] = slot;
+    void'(push_hit(hit, donor));
+    wait_idle("hit to the slot left invalid", 2000);
+    if (expected_invalid_slots != 1)
+      report_error("hit to the slot left invalid was not counted");
+
+    // A whole record then makes the slot valid
+    for (int beat = 0; beat < 4; beat++)
+      push_setup_beat(first, beat, slot, triangle);
+    wait_fills("record after the reset", 400);
+    void'(push_hit(hit, donor));
+    wait_idle("hit to the rewritten slot", 2000);
+    check_counters();
+  endtask
+
+  // res_ready low for 1 to 30 cycles, starting 0 to 11 cycles after a hit
+  // is taken, with hits at full rate on resident lines. The long windows
+  // leave every lane with two hits and a full result buffer.
+  task automatic res_ready_windows();
+    int next_hit;
+    int waited;
+    int most;
+    hit_gap_percent   = 0;
+    hit_pause_percent = 0;
+    res_ready_mode    = 2;
+    next_hit          = 0;
+    most              = 0;
+    for (int length = 1; length <= 30; length++)
+      for (int offset = 0; offset < 12; offset++) begin
+        while (hit_queue.size() < 16) begin
+          void'(push_hit(hit_words[next_hit], next_hit));
+          next_hit = (next_hit + 1) % hit_count;
+        end
+        res_window_offset = offset;
+        res_window_length = length;
+        res_window_armed  = 1'b1;
+        waited            = 0;
+        while (res_window_armed || res_window_waiting || res_low_left > 0) begin
+          @(posedge clk);
+          waited = waited + 1;
+          if (waited > 2000)
+            finish_fail($sformatf("res_ready window of %0d cycles at offset %0d not placed", length, offset));
+        end
+        if (pending_result.num() > most)
+          most = pending_result.num();
+      end
+    res_ready_mode = 0;
+    wait_idle("hits around the res_ready windows", 4000);
+    $display("backpressure: 360 res_ready windows of 1 to 30 cycles at offsets 0 to 11, up to %0d hits outstanding at a window's end",
+             most);
+  endtask
+
+  // Every micro-triangle of levels 0 to 5, with random decimation, first
+  // on a cold cache and then with every line resident. The row windows
+  // start at every column of a line, the last one included.
+  task automatic column_sweep();
+    int        slots [$];
+    int        first;
+    int        size;
+    int        misses_before;
+    int        levels [$];
+    bit [22:0] triangle [0:5];
+    bit [95:0] sweep [$];
+    spare_slots(slots);
+    if (slots.size() < 6)
+      finish_fail("fewer than six slots left for the column sweep");
+
+    // A queue keeps Verilator from unrolling these loops
+    levels = {0, 1, 2, 3, 4, 5};
+    foreach (levels[level]) begin
+      first = make_triangle(level, slots[level], (level % 2 == 1) ? 20 : 15, triangle[level]);
+      push_record(first);
+    end
+    wait_fills("records for the column sweep", 1000);
+    foreach (levels[level]) begin
+      size = 1 << level;
+      for (int j = 0; j < size; j++)
+        for (int i = 0; i + j < size; i++)
+          for (int down = 0; down < 2; down++)
+            if (i + j + down < size)
+              sweep.push_back(make_hit(slots[level], triangle[level], level, i, j, down,
+                                       random_percent(50) ? 3'(random_next()) : 3'b000));
+    end
+
+    resident_run      = 1'b0;
+    answer_delay_mode = 0;
+    misses_before     = misses_sent;
+    foreach (sweep[k])
+      void'(push_hit(sweep[k], -1));
+    wait_idle("column sweep on a cold cache", 40 * sweep.size() + 2000);
+    $display("seam: column sweep of %0d hits on a cold cache, %0d miss requests", sweep.size(),
+             misses_sent - misses_before);
+
+    foreach (levels[level])
+      push_triangle_lines(triangle[level], level);
+    wait_fills("lines for the column sweep", 4000);
+    wait_cycles(12);
+    resident_run = 1'b1;
+    foreach (sweep[k])
+      void'(push_hit(sweep[k], -1));
+    wait_idle("column sweep on resident lines", 20 * sweep.size() + 2000);
+    resident_run = 1'b0;
+  endtask
+
+  // ====================================================================
   // Start
   // ====================================================================
 
@@ -2421,6 +3577,27 @@ module mvr_tb;
     hit_ready_longest_low  = 0;
     status_poll_stop       = 1'b0;
     status_parked_reads    = 0;
+    status_log_stop        = 1'b0;
+    hold_requests          = 0;
+    timed_row              = -1;
+    timed_tag              = -1;
+    timed_offset           = 0;
+    timed_accept           = -1;
+    timed_taken            = -1;
+    res_window_armed       = 1'b0;
+    res_window_waiting     = 1'b0;
+    res_window_offset      = 0;
+    res_window_length      = 0;
+    res_window_start_in    = 0;
+    sweep_start            = -1;
+    sweep_end              = -1;
+    sweep_count            = 0;
+    hit_ready_watch        = 1'b0;
+    core_return_limit      = SWEEP_CYCLES + SWEEP_SLACK;
+    axi_edge_cycle         = 0;
+    stream_done            = 1'b0;
+    made_triangle          = 23'h2A_AAA7;
+    reference_gaps         = 0;
     for (int tag = 0; tag < 65536; tag++)
       tag_used[tag] = 1'b0;
     setup_model_clear(0);
@@ -2444,8 +3621,7 @@ module mvr_tb;
       watchdog_cycles = seed;
 
     case (test_name)
-      "workload":     run_resident_rate("workload");
-      "seam":         run_resident_rate("seam");
+      "workload", "seam": run_resident_rate(test_name);
       "gather":       run_gather();
       "miss":         run_miss();
       "backpressure": run_backpressure();
