@@ -11,11 +11,11 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 export LANES THREADS BUILD_DIR RTL_FILES
 
-STAGES := synth floorplan pins pdn slices scan gplace stitch place
+STAGES := synth floorplan pins pdn slices scan gplace stitch place cts route eco finish
 
-.PHONY: all $(STAGES) check clean FORCE
+.PHONY: all $(STAGES) views check clean FORCE
 .DELETE_ON_ERROR:
-all: place
+all: finish
 
 # ----------------------------------------------------------------------
 # Stage inputs
@@ -25,6 +25,7 @@ all: place
 # dates. Each stage keeps a list of its inputs' sums, which is rewritten
 # only when it differs.
 FLOW_COMMON := flow/config.tcl flow/common.tcl constraints/mvr_func.sdc
+FLOW_TIMED  := $(FLOW_COMMON) flow/corners.tcl constraints/mvr_flow.sdc
 
 synth_inputs     := tools/synth.tcl flow/config.tcl constraints/mvr_func.sdc $(RTL_FILES)
 floorplan_inputs := flow/floorplan.tcl $(FLOW_COMMON) $(BUILD_DIR)/synth.v
@@ -35,6 +36,10 @@ scan_inputs      := flow/scan.tcl $(FLOW_COMMON) $(BUILD_DIR)/slices.odb
 gplace_inputs    := flow/gplace.tcl $(FLOW_COMMON) $(BUILD_DIR)/scan.odb
 stitch_inputs    := flow/stitch.tcl $(FLOW_COMMON) $(BUILD_DIR)/gplace.odb
 place_inputs     := flow/place.tcl $(FLOW_COMMON) $(BUILD_DIR)/stitch.odb
+cts_inputs       := flow/cts.tcl $(FLOW_TIMED) $(BUILD_DIR)/place.odb
+route_inputs     := flow/route.tcl $(FLOW_TIMED) $(BUILD_DIR)/cts.odb
+eco_inputs       := flow/eco.tcl $(FLOW_TIMED) $(BUILD_DIR)/route.odb
+finish_inputs    := flow/finish.tcl $(FLOW_TIMED) $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/%.inputs: FORCE
 	@mkdir -p $(BUILD_DIR)/reports
@@ -51,6 +56,8 @@ $(foreach stage,$(filter-out synth,$(STAGES)),\
 
 include tools/flow.mk
 include ci.mk
+include checks.mk
+include tools/checks.mk
 
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -61,6 +68,40 @@ scan:      $(BUILD_DIR)/scan.odb
 gplace:    $(BUILD_DIR)/gplace.odb
 stitch:    $(BUILD_DIR)/stitch.odb
 place:     $(BUILD_DIR)/place.odb
+cts:       $(BUILD_DIR)/cts.odb
+route:     $(BUILD_DIR)/route.odb
+eco:       $(BUILD_DIR)/eco.odb
+finish:    $(BUILD_DIR)/final.gds $(BUILD_DIR)/layout.png
+
+# ----------------------------------------------------------------------
+# Layout and picture
+# ----------------------------------------------------------------------
+
+# The GDS is merged and drawn with KLayout from the final DEF. The kit's
+# files are named by the flow's settings.
+flow_setting = $(shell echo 'source flow/config.tcl; puts [concat $(1)]' | tclsh)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
+	klayout -zz -r flow/stream.py \
+	    -rd tech=$(call flow_setting,$$klayout_tech) \
+	    -rd lefs="$(call flow_setting,$$tech_lef $$cell_lefs $$macro_lefs)" \
+	    -rd cells="$(call flow_setting,$$cell_gds)" \
+	    -rd design=$(BUILD_DIR)/final.def -rd top=$(DESIGN) -rd out=$@ \
+	    > $(BUILD_DIR)/stream.log 2>&1 || { tail $(BUILD_DIR)/stream.log; exit 1; }
+
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds flow/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
+	    -rd gds=$< -rd layers=$(call flow_setting,$$klayout_layers) -rd width=800 -rd out=$@ \
+	    > $(BUILD_DIR)/picture.log 2>&1 || { tail $(BUILD_DIR)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEW_CORNERS := SS TT FF
+VIEWS := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.lef .v .spef $(VIEW_CORNERS:%=_%.lib))
+
+views: $(VIEWS)
 
 # ----------------------------------------------------------------------
 # Checks

@@ -11,10 +11,15 @@ CI_FUNCTION  := lock,design,bench,mutants
 
 ci:
 	$(MAKE) ci-model
+	$(MAKE) xcheck
 	$(MAKE) ci-function
 	$(MAKE) ci-flow THREADS=$(CI_THREADS)
 	$(MAKE) check
 	$(MAKE) ci-slack
+	$(MAKE) vt-check
+	$(MAKE) scan-sim THREADS=$(CI_THREADS)
+	$(MAKE) eqcheck-synth
+	$(MAKE) eqcheck-place
 	$(MAKE) ci-early
 	@echo "ci: every step passed"
 
@@ -37,3 +42,23 @@ ci-slack:
 # Constraints and taps on the placed layout
 ci-early:
 	signoff run signoff/mvr.toml --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/ci-early
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The whole sign-off of the routed block, then the project's own checks
+# on the final layout.
+.PHONY: signoff signoff-own
+
+signoff: finish
+	signoff run signoff/mvr.toml --out $(SIGNOFF_OUT)/mvr
+	$(MAKE) signoff-own
+
+signoff-own:
+	$(MAKE) xcheck
+	$(MAKE) vt-check VT_INPUT=$(BUILD_DIR)/final.def
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) scan-sim EQ_NETLIST=$(BUILD_DIR)/checks/final.v
+	$(MAKE) eqcheck-place EQ_NETLIST=$(BUILD_DIR)/checks/final.v
+	$(MAKE) check

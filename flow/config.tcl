@@ -76,6 +76,7 @@ set tap_distance      25
 
 set bank_west         14.0
 set bank_channel      12.0
+set bank_stack_gap    0.27
 set setup_channel     10.0
 set macro_halo        0.54
 set channel_density   60
@@ -146,3 +147,80 @@ set place_dont_use {
 set place_density    0.70
 set setup_margin     0
 set slvt_share_max   0.32
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# Libraries of each corner by its kit tag. The SRAM views are typical
+# only, so every corner reads the same macro Liberty.
+set corner_tags {slow SS typical TT fast FF}
+set corner_libs {}
+foreach {corner tag} $corner_tags {
+    set libs {}
+    foreach flavour $flavours {
+        set vt [dict get $flavour_lib $flavour]
+        lappend libs \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+    dict set corner_libs $corner [concat $libs $macro_libs]
+}
+set repair_corners {slow fast}
+
+# The flow times one SDC in which scan_en is free, so that setup and hold
+# repair see the functional paths and the shift paths together.
+set sdc_flow constraints/mvr_flow.sdc
+
+set rcx_rules $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer  BUFx24_ASAP7_75t_L
+set clock_max_skew     30
+set clock_max_slew     75
+set macro_clock_pin    clk
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_tolerance 20
+set delay_buffer       BUFx4_ASAP7_75t_L
+set delay_chain_max    24
+set hold_margin        5
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# On extracted wires the hold margin is kept small, because every end
+# under it gets a buffer and the routes that this takes.
+set eco_hold_margin    2
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Global routing keeps a quarter of every layer's tracks free for the
+# detailed router, as the kit's platform does.
+set route_adjustments {M2-M7 0.25}
+set route_iterations  64
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+
+# Plain fillers only, in every flavour, because a gap takes the filler of
+# its neighbours' implant. Decaps bring M1 shapes of their own, which can
+# break spacing to the routed pin access.
+set fill_cells [concat {*}[lmap flavour {L SL R} {
+    list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}]]
+
+set cell_gds  [lmap flavour {L SL R} { string cat $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
+set klayout_tech   $platform/KLayout/asap7.lyt
+set klayout_layers $platform/KLayout/asap7.lyp

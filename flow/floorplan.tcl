@@ -120,7 +120,9 @@ set data_macros [bank_macros fakeram_256x128]
 set tag_macros  [bank_macros fakeram7_256x32]
 
 # Data macro of each bank on the north edge, its tag macro right below,
-# both with their pin edge on the channel of the pair.
+# both with their pin edge on the channel of the pair. The data macro's
+# first pin lies 48 nm above its south edge, so an abutting tag macro
+# leaves the router no legal way into it: a small gap separates the two.
 set data_width  [microns [[[dict get $data_macros 0] getMaster] getWidth]]
 set data_height [microns [[[dict get $data_macros 0] getMaster] getHeight]]
 set tag_width   [microns [[[dict get $tag_macros 0] getMaster] getWidth]]
@@ -142,7 +144,7 @@ foreach bank [lsort -integer [dict keys $data_macros]] {
     set data [dict get $data_macros $bank]
     set tag [dict get $tag_macros $bank]
     place_in_core $data $data_x $data_south $orient
-    place_in_core $tag $tag_x [expr {[microns [[$data getBBox] yMin]] - $tag_height}] $orient
+    place_in_core $tag $tag_x [expr {[microns [[$data getBBox] yMin]] - $bank_stack_gap - $tag_height}] $orient
 }
 
 # ----------------------------------------------------------------------

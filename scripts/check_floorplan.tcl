@@ -155,9 +155,10 @@ foreach inst $macros {
 }
 expect {$macro_misses == 0} "macros fixed in R0 or MY inside the core"
 
-# Banks are columns of a data macro over its tag macro, in mirrored pairs
-# whose pin edges face a shared channel. A macro on an edge lies within
-# one M4 track of it, as its pins are put on tracks.
+# Banks are columns of a data macro over its tag macro, the two a set gap
+# apart, in mirrored pairs whose pin edges face a shared channel. A macro
+# on an edge, or the gap, lies within one M4 track of its setting, as
+# macros are put on tracks.
 set track [um [[[[ord::get_db] getTech] findLayer M4] getPitchY]]
 proc by_west {insts} {
     lmap entry [lsort -integer -index 0 [lmap inst $insts { list [[$inst getBBox] xMin] $inst }]] { lindex $entry 1 }
@@ -174,8 +175,9 @@ foreach inst $data tag $tags {
     }
     set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
     set tag_pin_x [expr {[$tag getOrient] eq "MY" ? [$tag_box xMax] : [$tag_box xMin]}]
-    if {[$tag_box yMax] != [$box yMin] || $tag_pin_x != $pin_x || [$tag getOrient] ne [$inst getOrient]} {
-        miss "[plain [$tag getName]] is not directly south of [plain [$inst getName]] with its pins in line"
+    set stack_gap [expr {[um [$box yMin]] - [um [$tag_box yMax]]}]
+    if {![near $stack_gap $bank_stack_gap $track] || $tag_pin_x != $pin_x || [$tag getOrient] ne [$inst getOrient]} {
+        miss [format "%s is not %.3f um south of %s with its pins in line (gap %.3f um)" [plain [$tag getName]] $bank_stack_gap [plain [$inst getName]] $stack_gap]
         incr bank_misses
     }
 }

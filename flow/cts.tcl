@@ -1,0 +1,262 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock trees, timing repair at both corners
+# ----------------------------------------------------------------------
+
+source flow/corners.tcl
+open_corners place 0
+set reports $build_dir/reports
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Sign-off wants a buffer between every switching port and the logic,
+# which repair at placement gave only to the ports that it had to drive.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+
+# The port behind a net through buffers alone, or nothing where a clock
+# gate or an inverter lies on the way.
+proc buffered_port {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set input [[$driver findITerm A] getNet]
+        return [expr {$input eq "NULL" ? "" : [buffered_port $input]}]
+    }
+    return ""
+}
+
+# Leaf nets of the register tree: driven by a tree buffer and clocking
+# scan flops directly, with their buffer's place.
+proc leaf_nets {port} {
+    set leaves {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set flops 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr flops
+            }
+        }
+        if {$driver eq "" || !$flops || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {[buffered_port $net] ne $port} continue
+        lappend leaves [list $net [$driver getLocation]]
+    }
+    return $leaves
+}
+
+# The tree builder would put the SRAMs on a tree of their own, clocked
+# well ahead of the registers that they talk to. Their clock pins leave
+# the net now and join the register tree once it stands.
+set macro_clocks {}
+foreach inst [instances_of fake*] {
+    set pin [$inst findITerm $macro_clock_pin]
+    set port [buffered_port [$pin getNet]]
+    if {$port eq ""} {
+        error "cts: the clock of [$inst getName] comes from no port through buffers"
+    }
+    dict set macro_clocks $inst $port
+    $pin disconnect
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
+
+# ----------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------
+
+set leaves {}
+foreach port [lsort -unique [dict values $macro_clocks]] {
+    dict set leaves $port [leaf_nets $port]
+    if {![llength [dict get $leaves $port]]} {
+        error "cts: no leaf net of the $port tree found for the SRAMs"
+    }
+}
+
+# Each SRAM takes a buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest leaf buffer of its clock's register tree.
+# Its pin of 25 fF on a leaf net, with the wire to it, put it 140 ps
+# behind the registers at the slow corner.
+set count 0
+set macro_buffers {}
+dict for {inst port} $macro_clocks {
+    set pin [$inst findITerm $macro_clock_pin]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [dict get $leaves $port] {
+        lassign $leaf net location
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    $pin connect $feed
+    set name [sta::db_inst_to_sta $inst]
+    insert_buffer -buffer_cell $macro_clock_buffer \
+        -load_pins [get_pins [get_full_name $name]/$macro_clock_pin] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name macro_clock_[incr count] -net_name macro_clock_net_$count
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set macro_buffers $inst [$iterm getInst]
+        }
+    }
+    puts [format "cts: %s clocked beside %s, %.1f um away" [$inst getName] [$best getName] [microns $best_distance]]
+}
+
+# ----------------------------------------------------------------------
+# SRAM clock arrival
+# ----------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The new buffer and its wire put an SRAM behind the registers. While it
+# is clocked more than half a tree level late at the slow corner, its
+# buffer moves one level up the tree.
+set arrivals [register_arrivals clk slow]
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+dict for {inst buffer} $macro_buffers {
+    set pin [get_pins [get_full_name [sta::db_inst_to_sta $inst]]/$macro_clock_pin]
+    set levels 0
+    while {[clock_arrival $pin clk slow] - $target > $macro_clock_tolerance} {
+        set upstream ""
+        foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set upstream [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$upstream eq "" || $upstream eq "NULL"} break
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upstream
+        estimate_parasitics -placement
+        incr levels
+    }
+    puts [format "cts: %s clocked at %.1f ps against %.1f ps after %d moves up the tree" \
+        [$inst getName] [clock_arrival $pin clk slow] $target $levels]
+}
+
+# ----------------------------------------------------------------------
+# axi_clk insertion delay
+# ----------------------------------------------------------------------
+
+# Mean clock arrival at a set of register clock pins at one corner
+proc mean_latency {pins clock corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival $pin $clock $corner]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# The clk registers that exchange data with axi_clk registers.
+set control [all_registers -clock [get_clocks axi_clk] -edge_triggered]
+set launch [get_fanin -to [get_pins -of_objects $control -filter "direction == input"] \
+    -startpoints_only -only_cells]
+set capture [get_fanout -from [get_pins -of_objects $control -filter "direction == output"] \
+    -endpoints_only -only_cells]
+set crossing [lmap inst [concat $launch $capture] { get_full_name $inst }]
+set core [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]
+set core [lmap pin $core {
+    expr {[get_full_name [get_property $pin instance]] in $crossing ? $pin : [continue]}
+}]
+set control [all_registers -clock [get_clocks axi_clk] -edge_triggered -clock_pins]
+
+# Buffers go in at the axi_clk port, one at a time, until its registers
+# are clocked with the crossing clk registers at the slow corner.
+set target [mean_latency $core clk slow]
+set root [[[block] findBTerm axi_clk] getNet]
+set port_box [[lindex [$root getBTerms] 0] getBBox]
+set location [list [expr {[microns [[[block] getCoreArea] xMin]] + 2.0}] [microns [$port_box yMin]]]
+set first [mean_latency $control axi_clk slow]
+set latency $first
+set step 0.0
+set inserted 0
+while {$target - $latency > $step / 2 && $inserted < $delay_chain_max} {
+    incr inserted
+    insert_buffer -buffer_cell $delay_buffer -net [$root getName] -location $location \
+        -buffer_name axi_clk_delay_$inserted -net_name axi_clk_delay_net_$inserted
+    estimate_parasitics -placement
+    set latency [mean_latency $control axi_clk slow]
+    set step [expr {($latency - $first) / $inserted}]
+}
+puts [format "cts: axi_clk %.1f ps, crossing clk registers %.1f ps, after %d buffers (%d registers)" \
+    $latency $target $inserted [llength $core]]
+
+# ----------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $sdc_flow
+estimate_parasitics -placement
+
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+if {[cut_slvt $slvt_share_max]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin
+    cut_slvt $slvt_share_max
+}
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_cts -out_file $reports/cts_tree.rpt
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_figures cts
+
+save_checkpoint cts

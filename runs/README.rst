@@ -1,0 +1,93 @@
+.. ----------------------------------------------------------------------
+.. README.rst
+.. Table of the flow's runs
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run of the flow that decided something is listed below, failed
+ones too, in the order in which they were made. A record of its own
+gives the cause, the fix and the report lines of each run that changed
+the flow.
+
+1. Figures
+==========
+
+The figures are those that the flow prints at the last stage reached,
+at the slow corner (SS) for setup and the fast corner (FF) for hold, in
+ps, on extracted wires once routed and on estimated wires before. A
+positive figure is the worst slack where nothing fails. TNS
+is the sum over failing ends at SS. Overflow is the global router's
+count of gcell edges over their full capacity, with its tightest gcell
+in brackets. Cells count all placed instances but macros, taps and
+fillers. Utilization is cells, taps and macros over the core.
+
+The table lists the runs.
+
+===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
+Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SLVT   Util.
+===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
+1    2026-12-21  place   +12.1     0       n/a        n/a       n/a  93,369   24.0%  64.0%
+2    2026-12-21  cts     -43.1     -6,206  -3,970     n/a       n/a  116,199  23.5%  68.4%
+3    2026-12-21  cts     -14.3     -314    +4.9       n/a       n/a  110,214  26.0%  67.3%
+4    2026-12-21  route   -19.2     -1,401  -1.2       0 (104%)  14   113,840  26.5%  67.8%
+5    2026-12-21  eco     -16.1     -1,455  +4.3       n/a       14   116,766  25.8%  68.3%
+6    2026-12-21  route   -31.4     -4,433  -7.2       0 (104%)  0    115,974  24.5%  68.1%
+7    2026-12-21  finish  +2.3      0       +1.9       0 (107%)  0    114,789  19.7%  68.7%
+8    2026-12-21  finish  +2.8      0       +2.0       0 (111%)  0    115,473  20.3%  68.6%
+9    2026-12-21  finish  +0.3      0       +3.8       0 (108%)  0    112,274  19.1%  68.3%
+===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
+
+2. Runs
+=======
+
+The runs are described below, with what changed from the one before.
+
+1. Trial synthesis of the full RTL at three lanes, taken through
+   placement with ideal clocks (run record on the trial synthesis).
+2. First clock trees. A scan enable multicycle without its capturing
+   clock put a hold check 4,254 ps late, the SRAMs were clocked up to
+   537 ps against 387 to 422 ps at the registers, and ``axi_clk`` was
+   clocked 200 ps early (run record on the first clock trees).
+3. Scan enable multicycles given by capturing clock, a buffer of its
+   own at each SRAM clock pin, and a delay chain at the ``axi_clk``
+   port (9 buffers, 397.7 ps against 402.0 ps).
+4. Tree slew target of 75 ps after four trials, then the first routing.
+   The router stopped with 14 violations at the data macros' first pin
+   (run record on the router at the macro corners).
+5. First ECO round on run 4 (run record on the first ECO round). The
+   ECO's hold margin went from 5 to 2 ps.
+6. Trial of the whole flow from the floorplan with each tag macro
+   0.27 um below its data macro: no router violation.
+7. First complete flow, on a newer lane RTL, with the gap: the ECO had
+   nothing to repair. Sign-off timing passed slack and failed the port
+   buffers (see section 3). Fillers of every flavour were added after
+   the first finish stopped for want of SLVT fillers.
+8. Buffers on every port before the clock tree, on the next lane RTL.
+   The route missed setup by 6.5 ps and hold by 0.3 ps, and the ECO
+   closed both, adding 2,690 cells and routing 6,199 nets again, with
+   no router violation. The SRAMs were found clocked 50 to 70 ps after
+   the registers' mean at the slow corner (run record on the SRAM clock
+   arrival).
+9. Each SRAM's clock buffer moved up the tree until it is within 20 ps
+   of the registers' mean, on the lane RTL of that time. The route met both
+   corners and the ECO had nothing to repair. This is the layout that
+   sign-off judged in section 3.
+
+3. Sign-off excerpts
+====================
+
+Run 7, ``signoff run signoff/mvr.toml --only slack,electrical,clocks``:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 1541 s
+            fail port_buffers: 25 ports meet logic with no buffer or pad between: fill_data[159], fill_valid, hit_valid, miss_ready, s_axi_araddr[2] and 20 more
+    PASS  slack        36 of 36 items passed, 1546 s
+            note: paths that touch fakeram7_256x32, fakeram7_64x256, fakeram_256x128 are estimates: the timing views are typical only
+
+Sign-off's reports of run 7 give a worst setup slack of +4.6 ps at SS
+and a worst hold slack of +0.3 ps at FF, in both modes for hold,
+against +2.3 ps and +1.9 ps in the flow.
