@@ -4,10 +4,10 @@
 # ----------------------------------------------------------------------
 
 SIGNOFF_OUT  := build/signoff
-CI_THREADS   := 8
+CI_THREADS   := 4
 CI_FUNCTION  := lock,design,bench,mutants
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-slack
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-slack ci-route
 
 ci:
 	$(MAKE) ci-model
@@ -16,10 +16,11 @@ ci:
 	$(MAKE) ci-flow THREADS=$(CI_THREADS)
 	$(MAKE) check
 	$(MAKE) ci-slack
-	$(MAKE) vt-check
-	$(MAKE) scan-sim THREADS=$(CI_THREADS)
+	$(MAKE) ci-route
+	$(MAKE) vt-check VT_INPUT=$(BUILD_DIR)/eco.def
+	$(MAKE) scan-sim THREADS=$(CI_THREADS) EQ_NETLIST=$(BUILD_DIR)/checks/eco.v
 	$(MAKE) eqcheck-synth
-	$(MAKE) eqcheck-place
+	$(MAKE) eqcheck-place EQ_NETLIST=$(BUILD_DIR)/checks/eco.v
 	$(MAKE) ci-early
 	@echo "ci: every step passed"
 
@@ -33,11 +34,20 @@ ci-model:
 ci-function:
 	signoff run signoff/mvr.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-function
 
-# Full-size flow as far as it goes
-ci-flow: place
+# Full-size flow through detailed routing and the ECO stage. The thread
+# count is the one the recorded runs used, so the results repeat.
+ci-flow: eco
 
 ci-slack:
 	python3 scripts/check_slack.py placed_setup_slack $(BUILD_DIR)/place.log
+
+# The ECO stage leaves the routed design as it is when nothing fails.
+ci-route:
+	if grep -q '^eco: nothing fails' $(BUILD_DIR)/eco.log; then \
+	    python3 scripts/check_route.py route $(BUILD_DIR)/route.log; \
+	else \
+	    python3 scripts/check_route.py eco $(BUILD_DIR)/eco.log; \
+	fi
 
 # Constraints and taps on the placed layout
 ci-early:
