@@ -197,8 +197,12 @@ set hold_margin        5
 # ECO
 # ----------------------------------------------------------------------
 
-# On extracted wires the hold margin is kept small, because every end
-# under it gets a buffer and the routes that this takes.
+# Sign-off extracts and times the layout in a session of its own, and
+# read setup 3 to 7 ps worse than the flow on the first routed block, so
+# a round runs wherever setup has less than its margin in hand. The hold
+# margin is kept small, because every end under it gets a buffer and the
+# routes that this takes.
+set eco_setup_margin   10
 set eco_hold_margin    2
 
 # ----------------------------------------------------------------------

@@ -18,27 +18,28 @@ proc extract {name} {
     read_spef $build_dir/$name.spef
 }
 
-# A round is needed where setup or hold misses at either corner, or where
-# a slew or capacitance limit is broken.
-proc misses {} {
-    set count 0
+# Worst slack in ps over both corners, max for setup and min for hold
+proc worst {side} {
+    set worst 1e30
     foreach scene [sta::scenes] {
-        foreach side {max min} {
-            if {[sta::worst_slack_scene $scene $side] < 0} {
-                incr count
-            }
-        }
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene $side]])}]
     }
-    incr count [sta::max_slew_violation_count]
-    incr count [sta::max_capacitance_violation_count]
-    return $count
+    return $worst
+}
+
+# A round is needed where setup or hold has less than its margin in hand
+# at either corner, or where a slew or capacitance limit is broken.
+proc misses {} {
+    global eco_setup_margin eco_hold_margin
+    return [expr {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin ||
+                  [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 }
 
 extract eco
 report_figures eco_before
 
 if {![misses]} {
-    puts "eco: nothing fails, the routed design goes on unchanged"
+    puts "eco: every margin is met, the routed design goes on unchanged"
     save_checkpoint eco
     exit
 }
@@ -56,8 +57,13 @@ foreach inst [[block] getInsts] {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# Hold repair pads every end under its margin, so it runs only where the
+# worst end is under it.
+if {[worst min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 cut_slvt $slvt_share_max
 
 # Unchanged cells stay where they are while the new ones are legalized.

@@ -44,6 +44,7 @@ Rounds                    12 (stopped)   9
 Global route wire (um)    1,076,857      1,095,602
 ========================  =============  =============
 
-Open: the floorplan check still requires each tag macro to touch its
-data macro, so it reports 9 misses (8 columns and the pairing) until it
-allows the gap.
+The floorplan check first required each tag macro to touch its data
+macro and reported 9 misses (8 columns and the pairing). It now holds
+each column to the gap of the flow's settings, and passes on the
+placed design of run 10.

@@ -38,6 +38,7 @@ Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SL
 7    2026-12-21  finish  +2.3      0       +1.9       0 (107%)  0    114,789  19.7%  68.7%
 8    2026-12-21  finish  +2.8      0       +2.0       0 (111%)  0    115,473  20.3%  68.6%
 9    2026-12-21  finish  +0.3      0       +3.8       0 (108%)  0    112,274  19.1%  68.3%
+10   2026-12-21  finish  +3.8      0       +3.8       0 (108%)  0    112,274  19.2%  68.3%
 ===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
 
 2. Runs
@@ -73,21 +74,20 @@ The runs are described below, with what changed from the one before.
    arrival).
 9. Each SRAM's clock buffer moved up the tree until it is within 20 ps
    of the registers' mean, on the lane RTL of that time. The route met both
-   corners and the ECO had nothing to repair. This is the layout that
-   sign-off judged in section 3.
+   corners and the ECO had nothing to repair. Sign-off judged this
+   layout (run record on the sign-off of routed layouts): setup missed
+   by 3.0 ps on the fill inputs' port paths, and every other check
+   that ended passed.
+10. ECO rounds run wherever setup has less than 10 ps in hand, and
+    hold repair only where hold misses its 2 ps margin. On run 9's
+    route the round resized cells on 272 nets and added no hold
+    buffer. This is the layout in build/mvr at hand-off. Sign-off has
+    not judged it.
 
-3. Sign-off excerpts
-====================
+3. Sign-off
+===========
 
-Run 7, ``signoff run signoff/mvr.toml --only slack,electrical,clocks``:
-
-::
-
-    FAIL  electrical   12 of 13 items passed, 1541 s
-            fail port_buffers: 25 ports meet logic with no buffer or pad between: fill_data[159], fill_valid, hit_valid, miss_ready, s_axi_araddr[2] and 20 more
-    PASS  slack        36 of 36 items passed, 1546 s
-            note: paths that touch fakeram7_256x32, fakeram7_64x256, fakeram_256x128 are estimates: the timing views are typical only
-
-Sign-off's reports of run 7 give a worst setup slack of +4.6 ps at SS
-and a worst hold slack of +0.3 ps at FF, in both modes for hold,
-against +2.3 ps and +1.9 ps in the flow.
+Excerpts of sign-off's reports on runs 7 and 9 are kept in the run
+record on the sign-off of routed layouts. Figures that rest on the
+SRAMs' timing views are estimates, because those views are typical
+only.
