@@ -35,8 +35,10 @@ judged on run 7.
 2. Run 9, layout and timing
 ===========================
 
-The layout passed every check that had ended when this record was
-written, and setup missed on five port paths of the fill interface:
+The layout passed every check but slack, which missed setup on six
+port paths of the fill interface. The run took 1 hour 51 minutes, most
+of it in the single-threaded audit of the constraints at SS, which the
+clocks, sdc, constrained and exceptions checks wait for:
 
 ::
 
@@ -53,6 +55,28 @@ written, and setup missed on five port paths of the fill interface:
             fail setup/func/SS: -0.002979 ns (at least 0), fill_valid to u_frontend.u_fill.u_fill_gate.u_cell/ENA; 6 of 47500 endpoints miss, by 0.009477 ns in all
     PASS  corners      11 of 11 items passed, 2082 s
     PASS  routing      6 of 6 items passed, 2619 s
+    PASS  exceptions   3 of 3 items passed, 6670 s
+    PASS  constrained  19 of 19 items passed, 6672 s
+    PASS  clocks       16 of 16 items passed, 6672 s
+    PASS  sdc          21 of 21 items passed, 6674 s
+    SIGNOFF FAIL mvr (not signed off): 13 passed; failed: slack; not applicable: antenna; not run: lock, design, bench, ...
+
+The clock figures that sign-off gave are listed below.
+
+==========================================  ==========================
+Figure                                      Value
+==========================================  ==========================
+Mean arrival at SS, ``clk``                 346.7 ps
+Mean arrival at SS, ``axi_clk``             360.9 ps
+Skew at the registers                       48.7 ps
+Port register skew, ``clk``, SS             32.9 ps (at most 35.45)
+Clock pin slew at TT                        42.3 ps (at most 60)
+Router violations, DRC violations           0, 0
+==========================================  ==========================
+
+The port register skew is the nearest to its limit:
+``u_frontend.u_parked.g_entry[3].pending_r[1]`` is clocked 32.9 ps
+after the mean at SS.
 
 The failing endpoints at SS are listed below with sign-off's slack and
 the flow's on extracted wires after the route.
@@ -65,14 +89,17 @@ fill_data[159]                              u_misses.outstanding_q[13]          
 fill_data[159]                              u_misses.outstanding_q[15]          -2.0 ps     +2.7 ps
 fill_data[159]                              u_misses.outstanding_q[12]          -1.9 ps     +4.0 ps
 fill_data[159]                              u_misses.outstanding_q[9]           -0.5 ps     +3.9 ps
+fill_data[159]                              u_misses.outstanding_q[11]          -0.1 ps     +4.4 ps
 ==========================================  ==================================  ==========  ========
 
-The worst hold slack was +4.1 ps at FF in both modes.
+The worst hold slack was +4.1 ps at FF in both modes, against +3.8 ps
+in the flow.
 
 Sign-off reads these port paths 5 to 7 ps worse than the flow. The
 port budgets count from a register that each timer picks near the mean
-clock arrival, and the flow's pick was clocked 5.3 ps earlier than
-sign-off's, which leaves the flow that much more time.
+clock arrival. Sign-off picked lane[0].u_lane.u_normal.g_position[2].
+ring_q[96], and on the worst path the flow's pick was clocked 5.3 ps
+earlier, which leaves the flow that much more time.
 
 Both paths are short in cells and bound by their budget. fill_valid
 reaches the fill register's clock gate through an input buffer, an

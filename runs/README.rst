@@ -77,7 +77,7 @@ The runs are described below, with what changed from the one before.
    corners and the ECO had nothing to repair. Sign-off judged this
    layout (run record on the sign-off of routed layouts): setup missed
    by 3.0 ps on the fill inputs' port paths, and every other check
-   that ended passed.
+   that it ran passed.
 10. ECO rounds run wherever setup has less than 10 ps in hand, and
     hold repair only where hold misses its 2 ps margin. On run 9's
     route the round resized cells on 272 nets and added no hold
