@@ -138,6 +138,14 @@ the assembly register, the dispatcher, the tag sweep for reset and
 invalidate, and the outstanding-miss counter. It drives
 ``hit_ready``, ``fill_ready``, ``miss_valid`` and ``miss_data``.
 
+The fill register loads in every cycle in which ``fill_ready`` is
+high, whether a fill is offered or not, so its clock gate is enabled
+by a flop and not by the ``fill_valid`` port. A row fill decrements
+the outstanding-miss counter in the cycle after its acceptance, which
+keeps the port off the counter's carry chain. Both changes follow the
+port paths that missed setup by 3.0 ps at SS in the sign-off run of
+routed run 9.
+
 Its outputs to the lanes, valid in the cycle before the lane input
 edge:
 

@@ -37,6 +37,7 @@ module mvr_fill_path (
     input  wire         beat_take,
 
     output wire         row_accept,
+    output wire         row_answer,
     output wire         row_pending,
     output wire         wait_block
 );
@@ -55,9 +56,12 @@ module mvr_fill_path (
     assign fill_ready = ready_q;
     assign row_accept = accept & ~fill_data[159];
 
+    // The register loads in every cycle in which fill_ready is high, valid
+    // or not, so that the gate enable comes from a flop and not from the
+    // fill_valid port. A held fill always moves on in such a cycle.
     mvr_clock_gate u_fill_gate (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (ready_q),
         .test_enable (scan_en),
         .gated_clk   (fill_clk)
     );
@@ -98,13 +102,20 @@ module mvr_fill_path (
     wire move      = row_write | (beat_valid & beat_take);
     wire full_next = accept | (full_q & ~move);
 
+    reg arrived_q;
+
     always @(posedge clk) begin
         if (rst) begin
-            full_q <= 1'b0;
+            full_q    <= 1'b0;
+            arrived_q <= 1'b0;
         end else begin
-            full_q <= full_next;
+            full_q    <= full_next;
+            arrived_q <= accept;
         end
     end
+
+    // A row answers its miss request in the cycle after acceptance
+    assign row_answer = arrived_q & ~kind;
 
     // ------------------------------------------------------------------
     // fill_ready

@@ -176,6 +176,7 @@ module mvr_frontend #(
     wire [5:0]   beat_slot;
     wire         beat_take;
     wire         row_accept;
+    wire         row_answer;
     wire         row_pending;
     wire         fill_wait;
 
@@ -205,6 +206,7 @@ module mvr_frontend #(
         .slot            (beat_slot),
         .beat_take       (beat_take),
         .row_accept      (row_accept),
+        .row_answer      (row_answer),
         .row_pending     (row_pending),
         .wait_block      (fill_wait)
     );
@@ -394,7 +396,7 @@ module mvr_frontend #(
         .miss_valid       (miss_valid),
         .miss_ready       (miss_ready),
         .miss_data        (miss_data),
-        .row_accept       (row_accept),
+        .row_answer       (row_answer),
         .outstanding_zero (outstanding_zero),
         .ev_miss          (ev_miss)
     );

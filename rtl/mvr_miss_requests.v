@@ -16,7 +16,7 @@ module mvr_miss_requests (
     input  wire        miss_ready,
     output reg  [39:0] miss_data,
 
-    input  wire        row_accept,
+    input  wire        row_answer,
     output wire        outstanding_zero,
     output reg         ev_miss
 );
@@ -66,7 +66,7 @@ module mvr_miss_requests (
     // zero and leave it there. The width covers far more requests than
     // any decoder holds, so the counter is not saturated at the top.
     reg  [15:0] outstanding_q;
-    wire        answered = row_accept & (|outstanding_q);
+    wire        answered = row_answer & (|outstanding_q);
 
     always @(posedge clk) begin
         if (rst) begin
