@@ -5,14 +5,24 @@
 
 SIGNOFF_OUT  := build/signoff
 CI_THREADS   := 4
-CI_FUNCTION  := lock,design,bench,mutants
+CI_CORES     := 8
+CI_FUNCTION  := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-slack ci-route
+.PHONY: ci ci-front ci-back ci-model ci-function ci-flow ci-early ci-slack ci-route
 
+# The function checks and the flow share no files, so they run side by
+# side: sign-off on 8 cores and the flow on 4 threads. Each side's output
+# is printed when it ends.
 ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-front ci-back
+	@echo "ci: every step passed"
+
+ci-front:
 	$(MAKE) ci-model
 	$(MAKE) xcheck
 	$(MAKE) ci-function
+
+ci-back:
 	$(MAKE) ci-flow THREADS=$(CI_THREADS)
 	$(MAKE) check
 	$(MAKE) ci-slack
@@ -22,7 +32,6 @@ ci:
 	$(MAKE) eqcheck-synth
 	$(MAKE) eqcheck-place EQ_NETLIST=$(BUILD_DIR)/checks/eco.v
 	$(MAKE) ci-early
-	@echo "ci: every step passed"
 
 # Reference model and generated cases
 ci-model:
@@ -32,7 +41,7 @@ ci-model:
 
 # Design description, lock and testbench
 ci-function:
-	signoff run signoff/mvr.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/mvr.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci-function
 
 # Full-size flow through detailed routing and the ECO stage. The thread
 # count is the one the recorded runs used, so the results repeat.

@@ -32,6 +32,7 @@ def measure(hit):
     shape = geometry(hit)
     reads, _ = line_plan(hit, shape)
     rows = [row for row in range(6) if (shape.row_any >> row) & 1]
+    lowest = [(shape.row_lo >> (3 * row)) & 7 for row in rows]
     evaluations = bin(shape.fetch).count("1")
     return {
         "evaluations":             evaluations,
@@ -42,6 +43,7 @@ def measure(hit):
         "rows spanned":            rows[-1] - rows[0] + 1,
         "fetched outside ring":    len(set(plan.fetched) - set(plan.ring)),
         "decimated vertices":      len(plan.decimated),
+        "lowest columns":          lowest,
     }
 
 
@@ -49,6 +51,7 @@ def main():
     largest = {}
     failures = []
     histogram = Counter()
+    lowest = Counter()
     total = 0
 
     for level in LEVELS:
@@ -64,6 +67,7 @@ def main():
                     continue
 
                 histogram[figures["evaluations"]] += 1
+                lowest.update(figures.pop("lowest columns"))
                 for name, value in figures.items():
                     if name not in largest or value > largest[name][0]:
                         largest[name] = (value, hit)
@@ -81,11 +85,19 @@ def main():
     print("evaluations per hit  " + "  ".join(f"{count}: {histogram[count]}"
                                              for count in sorted(histogram)))
 
+    # The geometry unit's lowest-column encoder has an arm for every
+    # column. Column 4 as a row's lowest fetched entry is never reached,
+    # which the coverage exclusion of that arm relies on.
+    print("rows by lowest fetched column  " + "  ".join(f"{column}: {lowest[column]}"
+                                                       for column in range(6)))
+    if lowest[4]:
+        failures.append(f"{lowest[4]} rows have column 4 as their lowest fetched entry")
+
     for failure in failures[:20]:
         print(f"FAIL  {failure}")
     if failures:
         print(f"{len(failures)} hits break the limits of {EVALUATION_LIMIT} evaluations "
-              f"and {BANK_READ_LIMIT} reads in one bank, or leave the patch")
+              f"and {BANK_READ_LIMIT} reads in one bank, leave the patch or start a row at column 4")
         return 1
     print(f"every hit needs at most {EVALUATION_LIMIT} evaluations and "
           f"{BANK_READ_LIMIT} reads in one bank, and fetches only inside the patch")

@@ -54,6 +54,18 @@ modes  = ["func"]
 reason = "each reset input is synchronized by two flip-flops in its own domain"
 
 # ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+# The model's enumeration of every micro-triangle, level and decimation
+# pattern finds no row whose lowest fetched entry is column 4, and fails
+# if one appears.
+[[coverage.exclude]]
+module = "mvr_geometry"
+text   = ["used[4] ? 3'd4 :"]
+reason = "no hit has column 4 as the lowest fetched entry of a patch row"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
