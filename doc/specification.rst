@@ -172,10 +172,20 @@ Core at 63%                                  about 46,000
 ===========================================  ==============
 
 At 2:1 this gives a core of about 303 x 152 um. The first synthesis
-of the full RTL replaced it (section 9): with 22,095 flip-flops counted
-at their scan twins' area and the tap cells added, the cells take
-15,515 um2 and the macros 17,157 um2, which at 63% gives a core of
-323.46 x 161.73 um and a die of 325.62 x 163.89 um. The macros stay in
+of the full RTL replaced it (section 9), and the synthesis of the
+frozen RTL (section 11) fixed it. With 22,670 flip-flops counted at
+their scan twins' area and the tap cells added, the cells take
+15,274 um2 and the macros 17,157 um2, which at 63% gives the outline
+below (run 11). It is fixed from the freeze on.
+
+==========  =====================  ============
+Outline     Size (um)              Area (um2)
+==========  =====================  ============
+Core        322.38 x 161.19        51,964
+Die         324.54 x 163.35        53,014
+==========  =====================  ============
+
+The core lies 1.08 um inside the die on every side. The macros stay in
 R0 or MY, because all their pins lie on one vertical edge on M4.
 
 - The bank columns stand along the north edge in the west part. Each
@@ -283,8 +293,20 @@ rate of one hit every 4 cycles. At three lanes the placed design holds
 because the lanes' registers bring 22,095 flip-flops against the
 16,000 planned.
 
+The frozen RTL synthesizes to 84,413 cells with 22,670 flip-flops at
+three lanes (run 11).
+
 10. Sign-off
 ============
 
 The block is flat, so the sign-off command's timing is the flat
 timing; no separate flat-timing script is needed.
+
+11. RTL freeze
+==============
+
+The RTL was frozen at commit b50b561, the change of the fill port that
+followed the sign-off run of routed run 9. From then on an RTL change
+needs a reason from a report, a review or a failing test, and its
+commit names that reason. The outline of section 6 is fixed at the
+freeze.

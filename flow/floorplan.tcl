@@ -3,16 +3,18 @@
 # Outline, macro placement, keep-outs and taps
 # ----------------------------------------------------------------------
 #
-# The core is sized for a starting utilization of 63% with the macros
+# The core was sized for a starting utilization of 63% with the macros
 # included, at 2:1 with the long edge south. Flops count at the area of
-# their scan twins, and the taps are added. The first synthesis of the
-# full RTL at LANES 3 gave these figures (outline lines of its stage log):
+# their scan twins, and the taps are added. The synthesis of the frozen
+# RTL gave these figures (outline lines of its stage log, run 11):
 #
 #   macros                     17,157 um2
-#   cells at scan size         15,515 um2    22,095 flops
-#   taps, estimated               259 um2     8,876 cells
-#   total                      32,931 um2
-#   core at 63%                52,270 um2    323.46 x 161.73 um after snapping
+#   cells at scan size         15,274 um2    22,670 flops
+#   taps, estimated                          8,815 cells
+#   core at 63%                51,964 um2    322.38 x 161.19 um after snapping
+#
+# That outline is fixed from the RTL freeze on. The estimate is still
+# printed, and the floorplan check holds it within a point of 63%.
 
 source flow/common.tcl
 
@@ -55,13 +57,20 @@ set core_height [expr {sqrt($core_area / $aspect)}]
 set tap_count [expr {($core_height / $row_height) * ($aspect * $core_height / $tap_distance + 2)}]
 set core_area [expr {($macro_area + $cell_area + $tap_count * $tap_area) / $utilization}]
 
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set estimate_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set estimate_width  [expr {round($aspect * $estimate_height / $site_width) * $site_width}]
 
 puts [format "outline: macros %.0f um2, cells at scan size %.0f um2 (%d flops), %d taps" \
     $macro_area $cell_area $flop_count [expr {round($tap_count)}]]
+puts [format "outline: 63%% estimate %.3f x %.3f um (%.0f um2)" \
+    $estimate_width $estimate_height [expr {$estimate_width * $estimate_height}]]
+
+# Frozen outline
+set core_width  322.380
+set core_height 161.190
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
 puts [format "outline: core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um" \
     $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
 
