@@ -226,6 +226,13 @@ at every crossing, because M5 alone cannot carry a bank column's
 current within the drop limit. The block's supply pins are its M9
 straps.
 
+Static IR drop is judged with the block fed from the RT core's bumps,
+not over whole straps. Each rail has a bump on every second M9 strap of
+that rail (51.2 um apart) in three rows 50 um apart, so the two rails'
+bumps alternate along the die. A bump's 16 um pad lands on its strap at
+three points. The sign-off configuration lists the points, and the
+macros draw the power figures of section 4.
+
 The clock root enters on the west edge, and the SRAM clock pins hang
 on the register tree. Clock gates are instances of the kit's ICG cell
 behind a wrapper, with ``scan_en`` on the test enable, and gate each

@@ -54,6 +54,33 @@ modes  = ["func"]
 reason = "each reset input is synchronized by two flip-flops in its own domain"
 
 # ----------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------
+
+# The RT core feeds the block from bumps above its M9 straps. Each rail
+# has a bump on every second M9 strap of that rail, at 31.675, 81.675
+# and 131.675 um, and a bump's 16 um pad lands on its strap at three
+# points 6 um apart. The two rails' bumps alternate along the die.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9",  20.28,  25.675], ["M9",  20.28,  31.675], ["M9",  20.28,  37.675], ["M9",  20.28,  75.675], ["M9",  20.28,  81.675], ["M9",  20.28,  87.675], ["M9",  20.28, 125.675], ["M9",  20.28, 131.675], ["M9",  20.28, 137.675],
+    ["M9",  71.48,  25.675], ["M9",  71.48,  31.675], ["M9",  71.48,  37.675], ["M9",  71.48,  75.675], ["M9",  71.48,  81.675], ["M9",  71.48,  87.675], ["M9",  71.48, 125.675], ["M9",  71.48, 131.675], ["M9",  71.48, 137.675],
+    ["M9", 122.68,  25.675], ["M9", 122.68,  31.675], ["M9", 122.68,  37.675], ["M9", 122.68,  75.675], ["M9", 122.68,  81.675], ["M9", 122.68,  87.675], ["M9", 122.68, 125.675], ["M9", 122.68, 131.675], ["M9", 122.68, 137.675],
+    ["M9", 173.88,  25.675], ["M9", 173.88,  31.675], ["M9", 173.88,  37.675], ["M9", 173.88,  75.675], ["M9", 173.88,  81.675], ["M9", 173.88,  87.675], ["M9", 173.88, 125.675], ["M9", 173.88, 131.675], ["M9", 173.88, 137.675],
+    ["M9", 225.08,  25.675], ["M9", 225.08,  31.675], ["M9", 225.08,  37.675], ["M9", 225.08,  75.675], ["M9", 225.08,  81.675], ["M9", 225.08,  87.675], ["M9", 225.08, 125.675], ["M9", 225.08, 131.675], ["M9", 225.08, 137.675],
+    ["M9", 276.28,  25.675], ["M9", 276.28,  31.675], ["M9", 276.28,  37.675], ["M9", 276.28,  75.675], ["M9", 276.28,  81.675], ["M9", 276.28,  87.675], ["M9", 276.28, 125.675], ["M9", 276.28, 131.675], ["M9", 276.28, 137.675],
+]
+sources.VSS = [
+    ["M9",  33.08,  25.675], ["M9",  33.08,  31.675], ["M9",  33.08,  37.675], ["M9",  33.08,  75.675], ["M9",  33.08,  81.675], ["M9",  33.08,  87.675], ["M9",  33.08, 125.675], ["M9",  33.08, 131.675], ["M9",  33.08, 137.675],
+    ["M9",  84.28,  25.675], ["M9",  84.28,  31.675], ["M9",  84.28,  37.675], ["M9",  84.28,  75.675], ["M9",  84.28,  81.675], ["M9",  84.28,  87.675], ["M9",  84.28, 125.675], ["M9",  84.28, 131.675], ["M9",  84.28, 137.675],
+    ["M9", 135.48,  25.675], ["M9", 135.48,  31.675], ["M9", 135.48,  37.675], ["M9", 135.48,  75.675], ["M9", 135.48,  81.675], ["M9", 135.48,  87.675], ["M9", 135.48, 125.675], ["M9", 135.48, 131.675], ["M9", 135.48, 137.675],
+    ["M9", 186.68,  25.675], ["M9", 186.68,  31.675], ["M9", 186.68,  37.675], ["M9", 186.68,  75.675], ["M9", 186.68,  81.675], ["M9", 186.68,  87.675], ["M9", 186.68, 125.675], ["M9", 186.68, 131.675], ["M9", 186.68, 137.675],
+    ["M9", 237.88,  25.675], ["M9", 237.88,  31.675], ["M9", 237.88,  37.675], ["M9", 237.88,  75.675], ["M9", 237.88,  81.675], ["M9", 237.88,  87.675], ["M9", 237.88, 125.675], ["M9", 237.88, 131.675], ["M9", 237.88, 137.675],
+    ["M9", 289.08,  25.675], ["M9", 289.08,  31.675], ["M9", 289.08,  37.675], ["M9", 289.08,  75.675], ["M9", 289.08,  81.675], ["M9", 289.08,  87.675], ["M9", 289.08, 125.675], ["M9", 289.08, 131.675], ["M9", 289.08, 137.675],
+]
+
+# ----------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------
 
