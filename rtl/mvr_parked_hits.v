@@ -234,8 +234,10 @@ module mvr_parked_hits (
             // Control
             // ----------------------------------------------------------
 
-            wire [15:0] captured_bit = {8'd0, {7'd0, cap_first} << bank}
-                                     | {{7'd0, cap_second} << bank, 8'd0};
+            // The bank is decoded and then masked, so that an empty fill
+            // register's unknown row number leaves the missing bits known.
+            wire [7:0]  bank_bit     = 8'd1 << bank;
+            wire [15:0] captured_bit = {{8{cap_second}} & bank_bit, {8{cap_first}} & bank_bit};
             wire [15:0] sent_bit     = (16'd1 << request_bit) & {16{request_take & oldest_request[e]}};
 
             always @(posedge clk) begin
