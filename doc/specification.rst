@@ -240,10 +240,14 @@ lane and each pipeline register group.
 
 Every flip-flop is a scan flip-flop in 16 balanced chains, stitched by
 location after global placement. A chain that crosses from ``axi_clk``
-to ``clk`` gets a lockup latch. A placement script fixes each lane's
-position, difference and normal flip-flops on a grid before global
-placement, one column a bit and one row group a register, and follows
-``LANES``.
+to ``clk`` gets a lockup latch. Once the clock tree stands, the ``clk``
+part of each chain is put in order again by leaf clock net, so that
+most scan links join flip-flops of one leaf buffer and need no hold
+buffers. The chains keep their cells and lengths.
+
+A placement script fixes each lane's position, difference and normal
+flip-flops on a grid before global placement, one column a bit and one
+row group a register, and follows ``LANES``.
 
 8. Verification
 ===============

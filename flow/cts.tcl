@@ -214,6 +214,179 @@ puts [format "cts: axi_clk %.1f ps, crossing clk registers %.1f ps, after %d buf
     $latency $target $inserted [llength $core]]
 
 # ----------------------------------------------------------------------
+# Scan order on the tree
+# ----------------------------------------------------------------------
+
+# The clk part of each chain is put in order again leaf net by leaf net,
+# so that most scan links join flops of one leaf buffer. A link between
+# two leaves carries their skew, which hold repair would pad with
+# buffers.
+
+# The scan input behind a net, through buffers and inverter pairs that
+# repair put on the link, or the chain's output buffer.
+proc scan_sink {net chain {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[$inst getName] eq "scan_out_buffer_$chain" ||
+            ([string match SDFH* $master] && $pin eq "SI") ||
+            ([string match DLL* $master] && $pin eq "D")} {
+            if {$inverted} {
+                error "cts: scan link of chain $chain reaches [$inst getName] inverted"
+            }
+            lappend found $iterm
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set through [[$inst findITerm Y] getNet]
+            if {$through ne "NULL"} {
+                set flip [expr {$inverted ^ [string match INV* $master]}]
+                lappend found {*}[scan_sink $through $chain $flip]
+            }
+        }
+    }
+    return $found
+}
+
+proc scan_output {inst} {
+    set pin [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]
+    return [[$inst findITerm $pin] getNet]
+}
+
+# Groups are visited east along the south half of the chain's band and
+# west along the north half, as the chains were first stitched.
+proc loop_groups {groups} {
+    set keyed [lsort -real -index 1 [lmap {key center} $groups { list $key [lindex $center 1] }]]
+    set half [expr {[llength $keyed] / 2}]
+    set south [lsort -real -index 1 [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {
+        list [lindex $entry 0] [lindex [dict get $groups [lindex $entry 0]] 0]
+    }]]
+    set north [lsort -real -decreasing -index 1 [lmap entry [lrange $keyed $half end] {
+        list [lindex $entry 0] [lindex [dict get $groups [lindex $entry 0]] 0]
+    }]]
+    return [concat [lmap entry $south { list [lindex $entry 0] 0 }] \
+                   [lmap entry $north { list [lindex $entry 0] 1 }]]
+}
+
+set same_leaf 0
+set links 0
+set chain_lines {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order {}
+    set net [[[block] findBTerm scan_in\[$chain\]] getNet]
+    while 1 {
+        set sinks [scan_sink $net $chain]
+        if {[llength $sinks] != 1} {
+            error "cts: chain $chain has [llength $sinks] scan inputs on net [$net getName]"
+        }
+        set inst [[lindex $sinks 0] getInst]
+        if {[$inst getName] eq "scan_out_buffer_$chain"} break
+        lappend order $inst
+        set net [scan_output $inst]
+    }
+    set end_pin [lindex $sinks 0]
+
+    # Only the cells after the lockup latch, or all where there is none
+    set start 0
+    set domains 1
+    foreach inst $order {
+        incr start
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            set domains 2
+            break
+        }
+    }
+    if {$domains == 1} {
+        set start 0
+    }
+    set core [lrange $order $start end]
+    set input [[[lindex $core 0] findITerm SI] getNet]
+
+    # Units keep a synchronizer's two stages together.
+    set groups {}
+    set members {}
+    for {set index 0} {$index < [llength $core]} {incr index} {
+        set inst [lindex $core $index]
+        set unit [list $inst]
+        if {[string match $sync_first_stage [string map {\\ {}} [$inst getName]]]} {
+            lappend unit [lindex $core [incr index]]
+        }
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        lassign [$inst getLocation] x y
+        dict lappend members $leaf [list $x $unit]
+        dict lappend groups $leaf [list $x $y]
+    }
+    dict for {leaf places} $groups {
+        set count [llength $places]
+        set sum_x [tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]]
+        set sum_y [tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]]
+        dict set groups $leaf [list [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}]]
+    }
+
+    set previous $input
+    set previous_leaf ""
+    foreach entry [loop_groups $groups] {
+        lassign $entry leaf westward
+        set units [lsort -integer -index 0 [dict get $members $leaf]]
+        if {$westward} {
+            set units [lreverse $units]
+        }
+        foreach keyed $units {
+            foreach inst [lindex $keyed 1] {
+                set pin [$inst findITerm SI]
+                $pin disconnect
+                $pin connect $previous
+                set previous [scan_output $inst]
+                set current_leaf [[[$inst findITerm CLK] getNet] getName]
+                if {$current_leaf eq $previous_leaf} {
+                    incr same_leaf
+                }
+                set previous_leaf $current_leaf
+                incr links
+            }
+        }
+    }
+    $end_pin disconnect
+    $end_pin connect $previous
+
+    set first [lindex $order 0]
+    set last ""
+    foreach iterm [$previous getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set last [$iterm getInst]
+        }
+    }
+    lappend chain_lines [format "chain %2d  %5d cells  %d clock domains  from %s to %s" $chain \
+        [expr {[llength $order] - $domains + 1}] $domains [$first getName] [$last getName]]
+}
+
+# The stitch stage's chain report is replaced once every chain stands.
+set report [open $build_dir/reports/scan_chains.rpt w]
+puts $report [join $chain_lines \n]
+close $report
+puts [format "cts: scan links within one leaf net %d of %d" $same_leaf $links]
+
+# Buffers and inverters that placement put on the old links now drive
+# nothing.
+set removed 0
+set dangling 1
+while {$dangling} {
+    set dangling 0
+    foreach inst [concat [instances_of BUF*] [instances_of INV*]] {
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set dangling 1
+    }
+}
+puts "cts: $removed buffers and inverters without loads removed"
+
+# ----------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------
 
