@@ -3,7 +3,7 @@
 # Legal placement, design repair and setup repair
 # ----------------------------------------------------------------------
 
-source flow/common.tcl
+source flow/corners.tcl
 open_checkpoint stitch
 set reports $build_dir/reports
 
@@ -33,42 +33,6 @@ repair_timing -setup -setup_margin $setup_margin
 # SLVT cells over the cap go back to LVT, those with the most slack first.
 # Repair then mends what this slowed, and a second cut, which touches only
 # cells with slack to spare, holds the cap again.
-proc slvt_share {} {
-    set cells 0
-    set fast {}
-    foreach inst [[block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-        incr cells
-        if {[string match *_ASAP7_75t_SL [$master getName]]} {
-            lappend fast $inst
-        }
-    }
-    return [list $cells $fast]
-}
-
-proc cut_slvt {share} {
-    lassign [slvt_share] cells fast
-    set excess [expr {[llength $fast] - int(floor($share * $cells))}]
-    if {$excess <= 0} {
-        return 0
-    }
-    set ranked {}
-    foreach inst $fast {
-        set slack 1e30
-        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
-            set slack [expr {min($slack, [get_property $pin slack_max])}]
-        }
-        lappend ranked [list $slack $inst]
-    }
-    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
-        set inst [lindex $entry 1]
-        $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
-    }
-    puts "place: $excess SLVT cells back to LVT"
-    return $excess
-}
-
 if {[cut_slvt $slvt_share_max]} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin
@@ -127,7 +91,8 @@ report_checks -through [get_pins -of_objects $srams -filter "direction == output
 report_checks -to [get_pins -of_objects $srams -filter "direction == input"] \
     -group_path_count 5 -digits 1 >> $reports/place_sram.rpt
 
-lassign [slvt_share] cells fast
-puts [format "place: %d cells, %d SLVT (%.1f%%)" $cells [llength $fast] [expr {100.0 * [llength $fast] / $cells}]]
+set cells [llength [logic_cells]]
+set fast [llength [slvt_cells [logic_cells]]]
+puts [format "place: %d cells, %d SLVT (%.1f%%)" $cells $fast [expr {100.0 * $fast / $cells}]]
 
 save_checkpoint place
