@@ -39,6 +39,10 @@ Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SL
 8    2026-12-21  finish  +2.8      0       +2.0       0 (111%)  0    115,473  20.3%  68.6%
 9    2026-12-21  finish  +0.3      0       +3.8       0 (108%)  0    112,274  19.1%  68.3%
 10   2026-12-21  finish  +3.8      0       +3.8       0 (108%)  0    112,274  19.2%  68.3%
+11   2026-12-21  finish  +9.9      0       +2.7       0 (107%)  0    114,206  19.9%  68.5%
+12   2026-12-21  finish  +9.9      0       +2.7       0 (107%)  0    114,206  19.9%  68.5%
+13   2026-12-21  finish  +10.1     0       +2.8       0 (110%)  0    110,617  16.9%  67.9%
+14   2026-12-21  finish  +13.6     0       +6.6       0 (107%)  0    101,399  17.8%  66.4%
 ===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
 
 2. Runs
@@ -81,8 +85,23 @@ The runs are described below, with what changed from the one before.
 10. ECO rounds run wherever setup has less than 10 ps in hand, and
     hold repair only where hold misses its 2 ps margin. On run 9's
     route the round resized cells on 272 nets and added no hold
-    buffer. This is the layout in build/mvr at hand-off. Sign-off has
-    not judged it.
+    buffer. Sign-off did not judge it.
+11. The fill port changed in the RTL (run record on the fill port): the
+    fill register's clock gate is enabled by ``fill_ready`` and the
+    miss counter is answered a cycle after acceptance. Made with 8
+    threads. This RTL was frozen.
+12. Run 11 again with 4 threads, the thread count of CI and ``make
+    signoff``, from the frozen outline. Every figure equals run 11's.
+    The four-state reset check then failed on this RTL, and the whole
+    sign-off run that had begun on it was stopped.
+13. The parked hits decode the fill bank before masking it, which
+    keeps the four-state reset check clean. The whole sign-off run on
+    this layout was stopped after its first checks, when run 14 had
+    shown the gain below. Its structure check listed the lockup
+    latches and unused AXI bits, which are now allowed with reasons.
+14. Scan chains put in order again by leaf clock net after the tree
+    (run record on the scan order): 9,218 fewer cells. This is the
+    layout at hand-off, judged by the whole sign-off run (section 3).
 
 3. Sign-off
 ===========
