@@ -1061,11 +1061,12 @@ module mvr_tb;
       end
     end
 
-    // Responses only for accepted requests
+    // Responses only for accepted requests, once the control reset has
+    // acted, since the outputs are free until then
     owed_writes = (axi_aw_count < axi_w_count) ? axi_aw_count : axi_w_count;
-    if (sample_bvalid && axi_b_count >= owed_writes)
+    if (axi_judged && sample_bvalid && axi_b_count >= owed_writes)
       report_error("s_axi_bvalid high with no write response owed");
-    if (sample_rvalid && axi_r_count >= axi_ar_count)
+    if (axi_judged && sample_rvalid && axi_r_count >= axi_ar_count)
       report_error("s_axi_rvalid high with no read response owed");
     if (axi_b_fire) axi_b_count  = axi_b_count + 1;
     if (axi_r_fire) axi_r_count  = axi_r_count + 1;
