@@ -227,11 +227,28 @@ current within the drop limit. The block's supply pins are its M9
 straps.
 
 Static IR drop is judged with the block fed from the RT core's bumps,
-not over whole straps. Each rail has a bump on every second M9 strap of
-that rail (51.2 um apart) in three rows 50 um apart, so the two rails'
-bumps alternate along the die. A bump's 16 um pad lands on its strap at
-three points. The sign-off configuration lists the points, and the
+not over whole straps. Each rail has a bump every 51.2 um along the die
+in three rows 50 um apart, and the two rails' bumps alternate. A bump's
+16 um pad lands at three points on every M9 strap of its rail that lies
+wholly under it. The sign-off configuration lists the points, and the
 macros draw the power figures of section 4.
+
+The straps are listed below. M8 and M9 have 0.4 ohm a square, so their
+straps stand at the widest that M8 allows and every 6.4 um. At a
+25.6 um pitch, with 1.6 um straps, the drop from the bumps reached 8.4%
+on VDD (run 14).
+
+=====  ==========  ==========  ==================================
+Layer  Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ==================================
+M1     0.018       rows        cell rails
+M2     0.018       rows        rails, doubled for the vias up
+M5     0.12        5.4         vertical, to the macros' M4 pins
+M6     0.288       6.4         horizontal
+M7     1.088       12.8        vertical
+M8     2.0         6.4         horizontal
+M9     2.0         6.4         vertical, the block's supply pins
+=====  ==========  ==========  ==================================
 
 The clock root enters on the west edge, and the SRAM clock pins hang
 on the register tree. Clock gates are instances of the kit's ICG cell

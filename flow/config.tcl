@@ -102,13 +102,16 @@ set west_groups       {s_axi clk axi_clk rst_n axi_rst_n scan}
 set power_net   VDD
 set ground_net  VSS
 
+# M9 has 0.4 ohm a square, so its straps and those of M8 stand at the
+# widest that M8 allows and every 6.4 um. At a 25.6 um pitch they held
+# most of an 8.4% drop from the bumps (run 14).
 #                     layer  width  pitch  offset
 set strap_plan {
                       M5     0.12   5.40   1.50
                       M6     0.288  6.40   1.60
-                      M7     0.544  12.80  3.20
-                      M8     1.60   25.60  6.40
-                      M9     1.60   25.60  6.40
+                      M7     1.088  12.80  3.20
+                      M8     2.00   6.40   1.60
+                      M9     2.00   6.40   1.60
 }
 set supply_pin_layer M9
 

@@ -58,26 +58,45 @@ reason = "each reset input is synchronized by two flip-flops in its own domain"
 # ----------------------------------------------------------------------
 
 # The RT core feeds the block from bumps above its M9 straps. Each rail
-# has a bump on every second M9 strap of that rail, at 31.675, 81.675
-# and 131.675 um, and a bump's 16 um pad lands on its strap at three
-# points 6 um apart. The two rails' bumps alternate along the die.
+# has a bump every 51.2 um along the die in three rows 50 um apart, and
+# the two rails' bumps alternate. A bump's 16 um pad lands at three points
+# on every strap of its rail that lies wholly under it.
 [power]
 mode = "func"
+# Written by scripts/ir_sources.py from the final DEF
 sources.VDD = [
-    ["M9",  20.28,  25.675], ["M9",  20.28,  31.675], ["M9",  20.28,  37.675], ["M9",  20.28,  75.675], ["M9",  20.28,  81.675], ["M9",  20.28,  87.675], ["M9",  20.28, 125.675], ["M9",  20.28, 131.675], ["M9",  20.28, 137.675],
-    ["M9",  71.48,  25.675], ["M9",  71.48,  31.675], ["M9",  71.48,  37.675], ["M9",  71.48,  75.675], ["M9",  71.48,  81.675], ["M9",  71.48,  87.675], ["M9",  71.48, 125.675], ["M9",  71.48, 131.675], ["M9",  71.48, 137.675],
-    ["M9", 122.68,  25.675], ["M9", 122.68,  31.675], ["M9", 122.68,  37.675], ["M9", 122.68,  75.675], ["M9", 122.68,  81.675], ["M9", 122.68,  87.675], ["M9", 122.68, 125.675], ["M9", 122.68, 131.675], ["M9", 122.68, 137.675],
-    ["M9", 173.88,  25.675], ["M9", 173.88,  31.675], ["M9", 173.88,  37.675], ["M9", 173.88,  75.675], ["M9", 173.88,  81.675], ["M9", 173.88,  87.675], ["M9", 173.88, 125.675], ["M9", 173.88, 131.675], ["M9", 173.88, 137.675],
-    ["M9", 225.08,  25.675], ["M9", 225.08,  31.675], ["M9", 225.08,  37.675], ["M9", 225.08,  75.675], ["M9", 225.08,  81.675], ["M9", 225.08,  87.675], ["M9", 225.08, 125.675], ["M9", 225.08, 131.675], ["M9", 225.08, 137.675],
-    ["M9", 276.28,  25.675], ["M9", 276.28,  31.675], ["M9", 276.28,  37.675], ["M9", 276.28,  75.675], ["M9", 276.28,  81.675], ["M9", 276.28,  87.675], ["M9", 276.28, 125.675], ["M9", 276.28, 131.675], ["M9", 276.28, 137.675],
+    ["M9",  18.68,  25.675], ["M9",  18.68,  31.675], ["M9",  18.68,  37.675], ["M9",  18.68,  75.675], ["M9",  18.68,  81.675], ["M9",  18.68,  87.675], ["M9",  18.68, 125.675], ["M9",  18.68, 131.675], ["M9",  18.68, 137.675],
+    ["M9",  25.08,  25.675], ["M9",  25.08,  31.675], ["M9",  25.08,  37.675], ["M9",  25.08,  75.675], ["M9",  25.08,  81.675], ["M9",  25.08,  87.675], ["M9",  25.08, 125.675], ["M9",  25.08, 131.675], ["M9",  25.08, 137.675],
+    ["M9",  31.48,  25.675], ["M9",  31.48,  31.675], ["M9",  31.48,  37.675], ["M9",  31.48,  75.675], ["M9",  31.48,  81.675], ["M9",  31.48,  87.675], ["M9",  31.48, 125.675], ["M9",  31.48, 131.675], ["M9",  31.48, 137.675],
+    ["M9",  69.88,  25.675], ["M9",  69.88,  31.675], ["M9",  69.88,  37.675], ["M9",  69.88,  75.675], ["M9",  69.88,  81.675], ["M9",  69.88,  87.675], ["M9",  69.88, 125.675], ["M9",  69.88, 131.675], ["M9",  69.88, 137.675],
+    ["M9",  76.28,  25.675], ["M9",  76.28,  31.675], ["M9",  76.28,  37.675], ["M9",  76.28,  75.675], ["M9",  76.28,  81.675], ["M9",  76.28,  87.675], ["M9",  76.28, 125.675], ["M9",  76.28, 131.675], ["M9",  76.28, 137.675],
+    ["M9",  82.68,  25.675], ["M9",  82.68,  31.675], ["M9",  82.68,  37.675], ["M9",  82.68,  75.675], ["M9",  82.68,  81.675], ["M9",  82.68,  87.675], ["M9",  82.68, 125.675], ["M9",  82.68, 131.675], ["M9",  82.68, 137.675],
+    ["M9", 121.08,  25.675], ["M9", 121.08,  31.675], ["M9", 121.08,  37.675], ["M9", 121.08,  75.675], ["M9", 121.08,  81.675], ["M9", 121.08,  87.675], ["M9", 121.08, 125.675], ["M9", 121.08, 131.675], ["M9", 121.08, 137.675],
+    ["M9", 127.48,  25.675], ["M9", 127.48,  31.675], ["M9", 127.48,  37.675], ["M9", 127.48,  75.675], ["M9", 127.48,  81.675], ["M9", 127.48,  87.675], ["M9", 127.48, 125.675], ["M9", 127.48, 131.675], ["M9", 127.48, 137.675],
+    ["M9", 133.88,  25.675], ["M9", 133.88,  31.675], ["M9", 133.88,  37.675], ["M9", 133.88,  75.675], ["M9", 133.88,  81.675], ["M9", 133.88,  87.675], ["M9", 133.88, 125.675], ["M9", 133.88, 131.675], ["M9", 133.88, 137.675],
+    ["M9", 172.28,  25.675], ["M9", 172.28,  31.675], ["M9", 172.28,  37.675], ["M9", 172.28,  75.675], ["M9", 172.28,  81.675], ["M9", 172.28,  87.675], ["M9", 172.28, 125.675], ["M9", 172.28, 131.675], ["M9", 172.28, 137.675],
+    ["M9", 178.68,  25.675], ["M9", 178.68,  31.675], ["M9", 178.68,  37.675], ["M9", 178.68,  75.675], ["M9", 178.68,  81.675], ["M9", 178.68,  87.675], ["M9", 178.68, 125.675], ["M9", 178.68, 131.675], ["M9", 178.68, 137.675],
+    ["M9", 185.08,  25.675], ["M9", 185.08,  31.675], ["M9", 185.08,  37.675], ["M9", 185.08,  75.675], ["M9", 185.08,  81.675], ["M9", 185.08,  87.675], ["M9", 185.08, 125.675], ["M9", 185.08, 131.675], ["M9", 185.08, 137.675],
+    ["M9", 223.48,  25.675], ["M9", 223.48,  31.675], ["M9", 223.48,  37.675], ["M9", 223.48,  75.675], ["M9", 223.48,  81.675], ["M9", 223.48,  87.675], ["M9", 223.48, 125.675], ["M9", 223.48, 131.675], ["M9", 223.48, 137.675],
+    ["M9", 229.88,  25.675], ["M9", 229.88,  31.675], ["M9", 229.88,  37.675], ["M9", 229.88,  75.675], ["M9", 229.88,  81.675], ["M9", 229.88,  87.675], ["M9", 229.88, 125.675], ["M9", 229.88, 131.675], ["M9", 229.88, 137.675],
+    ["M9", 236.28,  25.675], ["M9", 236.28,  31.675], ["M9", 236.28,  37.675], ["M9", 236.28,  75.675], ["M9", 236.28,  81.675], ["M9", 236.28,  87.675], ["M9", 236.28, 125.675], ["M9", 236.28, 131.675], ["M9", 236.28, 137.675],
+    ["M9", 274.68,  25.675], ["M9", 274.68,  31.675], ["M9", 274.68,  37.675], ["M9", 274.68,  75.675], ["M9", 274.68,  81.675], ["M9", 274.68,  87.675], ["M9", 274.68, 125.675], ["M9", 274.68, 131.675], ["M9", 274.68, 137.675],
+    ["M9", 281.08,  25.675], ["M9", 281.08,  31.675], ["M9", 281.08,  37.675], ["M9", 281.08,  75.675], ["M9", 281.08,  81.675], ["M9", 281.08,  87.675], ["M9", 281.08, 125.675], ["M9", 281.08, 131.675], ["M9", 281.08, 137.675],
+    ["M9", 287.48,  25.675], ["M9", 287.48,  31.675], ["M9", 287.48,  37.675], ["M9", 287.48,  75.675], ["M9", 287.48,  81.675], ["M9", 287.48,  87.675], ["M9", 287.48, 125.675], ["M9", 287.48, 131.675], ["M9", 287.48, 137.675],
 ]
 sources.VSS = [
-    ["M9",  33.08,  25.675], ["M9",  33.08,  31.675], ["M9",  33.08,  37.675], ["M9",  33.08,  75.675], ["M9",  33.08,  81.675], ["M9",  33.08,  87.675], ["M9",  33.08, 125.675], ["M9",  33.08, 131.675], ["M9",  33.08, 137.675],
-    ["M9",  84.28,  25.675], ["M9",  84.28,  31.675], ["M9",  84.28,  37.675], ["M9",  84.28,  75.675], ["M9",  84.28,  81.675], ["M9",  84.28,  87.675], ["M9",  84.28, 125.675], ["M9",  84.28, 131.675], ["M9",  84.28, 137.675],
-    ["M9", 135.48,  25.675], ["M9", 135.48,  31.675], ["M9", 135.48,  37.675], ["M9", 135.48,  75.675], ["M9", 135.48,  81.675], ["M9", 135.48,  87.675], ["M9", 135.48, 125.675], ["M9", 135.48, 131.675], ["M9", 135.48, 137.675],
-    ["M9", 186.68,  25.675], ["M9", 186.68,  31.675], ["M9", 186.68,  37.675], ["M9", 186.68,  75.675], ["M9", 186.68,  81.675], ["M9", 186.68,  87.675], ["M9", 186.68, 125.675], ["M9", 186.68, 131.675], ["M9", 186.68, 137.675],
-    ["M9", 237.88,  25.675], ["M9", 237.88,  31.675], ["M9", 237.88,  37.675], ["M9", 237.88,  75.675], ["M9", 237.88,  81.675], ["M9", 237.88,  87.675], ["M9", 237.88, 125.675], ["M9", 237.88, 131.675], ["M9", 237.88, 137.675],
-    ["M9", 289.08,  25.675], ["M9", 289.08,  31.675], ["M9", 289.08,  37.675], ["M9", 289.08,  75.675], ["M9", 289.08,  81.675], ["M9", 289.08,  87.675], ["M9", 289.08, 125.675], ["M9", 289.08, 131.675], ["M9", 289.08, 137.675],
+    ["M9",  47.48,  25.675], ["M9",  47.48,  31.675], ["M9",  47.48,  37.675], ["M9",  47.48,  75.675], ["M9",  47.48,  81.675], ["M9",  47.48,  87.675], ["M9",  47.48, 125.675], ["M9",  47.48, 131.675], ["M9",  47.48, 137.675],
+    ["M9",  53.88,  25.675], ["M9",  53.88,  31.675], ["M9",  53.88,  37.675], ["M9",  53.88,  75.675], ["M9",  53.88,  81.675], ["M9",  53.88,  87.675], ["M9",  53.88, 125.675], ["M9",  53.88, 131.675], ["M9",  53.88, 137.675],
+    ["M9",  98.68,  25.675], ["M9",  98.68,  31.675], ["M9",  98.68,  37.675], ["M9",  98.68,  75.675], ["M9",  98.68,  81.675], ["M9",  98.68,  87.675], ["M9",  98.68, 125.675], ["M9",  98.68, 131.675], ["M9",  98.68, 137.675],
+    ["M9", 105.08,  25.675], ["M9", 105.08,  31.675], ["M9", 105.08,  37.675], ["M9", 105.08,  75.675], ["M9", 105.08,  81.675], ["M9", 105.08,  87.675], ["M9", 105.08, 125.675], ["M9", 105.08, 131.675], ["M9", 105.08, 137.675],
+    ["M9", 149.88,  25.675], ["M9", 149.88,  31.675], ["M9", 149.88,  37.675], ["M9", 149.88,  75.675], ["M9", 149.88,  81.675], ["M9", 149.88,  87.675], ["M9", 149.88, 125.675], ["M9", 149.88, 131.675], ["M9", 149.88, 137.675],
+    ["M9", 156.28,  25.675], ["M9", 156.28,  31.675], ["M9", 156.28,  37.675], ["M9", 156.28,  75.675], ["M9", 156.28,  81.675], ["M9", 156.28,  87.675], ["M9", 156.28, 125.675], ["M9", 156.28, 131.675], ["M9", 156.28, 137.675],
+    ["M9", 201.08,  25.675], ["M9", 201.08,  31.675], ["M9", 201.08,  37.675], ["M9", 201.08,  75.675], ["M9", 201.08,  81.675], ["M9", 201.08,  87.675], ["M9", 201.08, 125.675], ["M9", 201.08, 131.675], ["M9", 201.08, 137.675],
+    ["M9", 207.48,  25.675], ["M9", 207.48,  31.675], ["M9", 207.48,  37.675], ["M9", 207.48,  75.675], ["M9", 207.48,  81.675], ["M9", 207.48,  87.675], ["M9", 207.48, 125.675], ["M9", 207.48, 131.675], ["M9", 207.48, 137.675],
+    ["M9", 252.28,  25.675], ["M9", 252.28,  31.675], ["M9", 252.28,  37.675], ["M9", 252.28,  75.675], ["M9", 252.28,  81.675], ["M9", 252.28,  87.675], ["M9", 252.28, 125.675], ["M9", 252.28, 131.675], ["M9", 252.28, 137.675],
+    ["M9", 258.68,  25.675], ["M9", 258.68,  31.675], ["M9", 258.68,  37.675], ["M9", 258.68,  75.675], ["M9", 258.68,  81.675], ["M9", 258.68,  87.675], ["M9", 258.68, 125.675], ["M9", 258.68, 131.675], ["M9", 258.68, 137.675],
+    ["M9", 303.48,  25.675], ["M9", 303.48,  31.675], ["M9", 303.48,  37.675], ["M9", 303.48,  75.675], ["M9", 303.48,  81.675], ["M9", 303.48,  87.675], ["M9", 303.48, 125.675], ["M9", 303.48, 131.675], ["M9", 303.48, 137.675],
+    ["M9", 309.88,  25.675], ["M9", 309.88,  31.675], ["M9", 309.88,  37.675], ["M9", 309.88,  75.675], ["M9", 309.88,  81.675], ["M9", 309.88,  87.675], ["M9", 309.88, 125.675], ["M9", 309.88, 131.675], ["M9", 309.88, 137.675],
 ]
 
 # ----------------------------------------------------------------------
@@ -86,7 +105,8 @@ sources.VSS = [
 
 # The model's enumeration of every micro-triangle, level and decimation
 # pattern finds no row whose lowest fetched entry is column 4, and fails
-# if one appears.
+# if one appears. The text also matches the same arm of the highest-column
+# encoder, which the runs cover.
 [[coverage.exclude]]
 module = "mvr_geometry"
 text   = ["used[4] ? 3'd4 :"]
