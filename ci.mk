@@ -67,11 +67,13 @@ ci-early:
 # ----------------------------------------------------------------------
 
 # The whole sign-off of the routed block, then the project's own checks
-# on the final layout.
+# on the final layout, on four cores as the recorded runs were made.
 .PHONY: signoff signoff-own
 
+SIGNOFF_CORES ?= 4
+
 signoff: finish
-	signoff run signoff/mvr.toml --out $(SIGNOFF_OUT)/mvr
+	signoff run signoff/mvr.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr
 	$(MAKE) signoff-own
 
 signoff-own:
