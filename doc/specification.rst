@@ -236,7 +236,8 @@ macros draw the power figures of section 4.
 The straps are listed below. M8 and M9 have 0.4 ohm a square, so their
 straps stand at the widest that M8 allows and every 6.4 um. At a
 25.6 um pitch, with 1.6 um straps, the drop from the bumps reached 8.4%
-on VDD (run 14).
+on VDD (run 14). The M7 straps are as many as those of M8, because the
+rule deck allows no M7 wire wider than 0.64 um.
 
 =====  ==========  ==========  ==================================
 Layer  Width (um)  Pitch (um)  Use
@@ -245,7 +246,7 @@ M1     0.018       rows        cell rails
 M2     0.018       rows        rails, doubled for the vias up
 M5     0.12        5.4         vertical, to the macros' M4 pins
 M6     0.288       6.4         horizontal
-M7     1.088       12.8        vertical
+M7     0.544       6.4         vertical
 M8     2.0         6.4         horizontal
 M9     2.0         6.4         vertical, the block's supply pins
 =====  ==========  ==========  ==================================
@@ -291,6 +292,11 @@ Decimated vertices                6        2, up, 1, 1, 111
 No hit needs more than the 12 evaluation slots of a lane or more than
 the two reads a bank can give in one hit's schedule, and every fetched
 vertex lies in the 6 x 6 patch. 8,002 hits need all 12 slots.
+No patch row has column 4 as its lowest fetched entry, so the geometry
+unit's arm for that case is never reached. Coverage excludes it, and
+the enumeration fails if a hit ever reaches it. With that exclusion the
+testbench's runs cover every counted line and branch of the RTL
+(sign-off coverage check, run 15).
 
 The self-checking testbench drives the block's ports only and compares
 every result with the model's. Its runs are listed in the testbench
@@ -322,7 +328,11 @@ because the lanes' registers bring 22,095 flip-flops against the
 16,000 planned.
 
 The frozen RTL synthesizes to 84,413 cells with 22,670 flip-flops at
-three lanes (run 11).
+three lanes (run 11), and 84,245 after the first change since the
+freeze (run 13). After the clock trees, hold repair and the ECO stage,
+the routed block of run 15 holds 102,448 cells besides its 8,813 taps
+and the fill, 8,762 of them hold buffers added at the clock tree
+stage.
 
 10. Sign-off
 ============

@@ -104,12 +104,13 @@ set ground_net  VSS
 
 # M9 has 0.4 ohm a square, so its straps and those of M8 stand at the
 # widest that M8 allows and every 6.4 um. At a 25.6 um pitch they held
-# most of an 8.4% drop from the bumps (run 14).
+# most of an 8.4% drop from the bumps (run 14). M7 straps are twice as
+# many rather than wider, since the rule deck allows 0.64 um at most.
 #                     layer  width  pitch  offset
 set strap_plan {
                       M5     0.12   5.40   1.50
                       M6     0.288  6.40   1.60
-                      M7     1.088  12.80  3.20
+                      M7     0.544  6.40   1.60
                       M8     2.00   6.40   1.60
                       M9     2.00   6.40   1.60
 }
