@@ -1516,11 +1516,13 @@ module mvr_tb;
     if (sample_axi_edge)
       track_axi();
 
+    // Miss requests and results count only once the first core reset
+    // has acted, since the outputs are free until then
     if (sample_hit_fire)  hit_taken();
     if (sample_fill_fire) fill_taken();
     settle_line_bounds();
-    if (sample_miss_fire) miss_taken();
-    if (sample_res_fire)  result_taken();
+    if (sample_miss_fire && core_judged) miss_taken();
+    if (sample_res_fire && core_judged)  result_taken();
     if (sample_hit_fire || sample_miss_fire || sample_fill_fire || sample_res_fire ||
         pending_result.num() == 0)
       last_progress_cycle = cycle;
