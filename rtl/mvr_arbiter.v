@@ -58,7 +58,21 @@ module mvr_arbiter #(
         end
     endgenerate
 
-    wire [1:0] oldest    = queue[2*head_q +: 2];
+    // Head slot, selected slot by slot. An indexed part-select through
+    // the 4-bit head pointer would reach past the DEPTH slots, which
+    // synthesis reports as an out-of-range read.
+    reg [1:0] oldest;
+    integer   slot;
+
+    always @(*) begin
+        oldest = 2'd0;
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+            if ({28'd0, head_q} == slot) begin
+                oldest = queue[2*slot +: 2];
+            end
+        end
+    end
+
     wire       waiting   = count_q != 5'd0;
     wire       head_last = {28'd0, head_q} == DEPTH - 1;
     wire       tail_last = {28'd0, tail_q} == DEPTH - 1;
