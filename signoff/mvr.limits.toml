@@ -121,3 +121,14 @@ max    = 4.0
 [[goal]]
 figure = "bench_max_gather_cycles"             # acceptance to lane input registers
 max    = 7
+
+# ----------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+# 63% utilization of the frozen RTL, 2:1 with the long edge south:
+# core 322.38 x 161.19 um, die 324.54 x 163.35 um
+[[goal]]
+figure = "die_area_um2"
+min    = 53013
+max    = 53014
