@@ -222,9 +222,12 @@ puts [format "cts: axi_clk %.1f ps, crossing clk registers %.1f ps, after %d buf
 # two leaves carries their skew, which hold repair would pad with
 # buffers.
 
-# The scan input behind a net, through buffers and inverter pairs that
-# repair put on the link, or the chain's output buffer.
-proc scan_sink {net chain {inverted 0}} {
+# The scan input behind a net, through buffers and inverters that repair
+# put on the link, or the chain's output buffer. Placement repair can
+# leave an odd number of inverters on a link, from a flop's QN net that
+# also feeds its functional loads. Every link found is joined again
+# straight to a scan output below, so the sense seen here is dropped.
+proc scan_sink {net chain} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -234,15 +237,11 @@ proc scan_sink {net chain {inverted 0}} {
         if {[$inst getName] eq "scan_out_buffer_$chain" ||
             ([string match SDFH* $master] && $pin eq "SI") ||
             ([string match DLL* $master] && $pin eq "D")} {
-            if {$inverted} {
-                error "cts: scan link of chain $chain reaches [$inst getName] inverted"
-            }
             lappend found $iterm
         } elseif {[string match BUF* $master] || [string match INV* $master]} {
             set through [[$inst findITerm Y] getNet]
             if {$through ne "NULL"} {
-                set flip [expr {$inverted ^ [string match INV* $master]}]
-                lappend found {*}[scan_sink $through $chain $flip]
+                lappend found {*}[scan_sink $through $chain]
             }
         }
     }
