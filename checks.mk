@@ -6,6 +6,7 @@
 CHECKS_DIR ?= $(BUILD_DIR)/checks
 VT_INPUT   ?= $(BUILD_DIR)/place.def
 CLOCK_DEF  ?= $(BUILD_DIR)/cts.def
+CLOCK_SPEF ?=
 
 .PHONY: vt-check clock-report
 
@@ -29,8 +30,10 @@ vt-check: $(patsubst %.def,%.odb,$(VT_INPUT))
 clock-report:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/clock.rpt
-	@CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT=$(CHECKS_DIR)/clock.rpt \
-	    openroad -no_init -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock.log 2>&1; \
+	@for corner in slow fast; do \
+	    CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS_DIR)/clock.rpt \
+	        openroad -no_init -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1; \
 	    status=$$?; \
-	    grep -E '^(clock_report:|clock |clk |axi_clk )' $(CHECKS_DIR)/clock.log; \
-	    if [ $$status -ne 0 ]; then echo "clock-report: FAIL, see $(CHECKS_DIR)/clock.log"; exit 1; fi
+	    grep -E '^(clock_report:|clock |clk |axi_clk )' $(CHECKS_DIR)/clock_$$corner.log; \
+	    if [ $$status -ne 0 ]; then echo "clock-report: FAIL, see $(CHECKS_DIR)/clock_$$corner.log"; exit 1; fi; \
+	done

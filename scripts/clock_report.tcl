@@ -16,14 +16,23 @@ if {![file exists $def]} {
 }
 
 # ----------------------------------------------------------------------
-# Design at the slow corner
+# Design at one corner
 # ----------------------------------------------------------------------
+
+# CLOCK_CORNER is slow or fast. A routed layout is timed on the flow's
+# extracted parasitics (CLOCK_SPEF), a placed one on estimated wires.
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+if {![dict exists $corner_libs $corner]} {
+    puts "clock_report: CLOCK_CORNER is $corner, not one of [dict keys $corner_libs]"
+    exit 1
+}
+set tag [dict get $corner_tags $corner]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib [concat $slow_libs $macro_libs] {
+foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
 read_def $def
@@ -35,7 +44,25 @@ foreach {layer resistance} $wire_rc_layers {
     set_layer_rc -layer $layer -resistance $resistance
 }
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    if {![info exists ::env(CLOCK_SPEF)] || ![file exists $::env(CLOCK_SPEF)]} {
+        puts "clock_report: $def is routed, and CLOCK_SPEF names no parasitics of it"
+        exit 1
+    }
+    read_spef $::env(CLOCK_SPEF)
+    set wires "parasitics of [file tail $::env(CLOCK_SPEF)]"
+} else {
+    estimate_parasitics -placement
+    set wires estimated
+}
 
 # ----------------------------------------------------------------------
 # Arrivals at the clock pins
@@ -58,7 +85,7 @@ set summary {}
 set means {}
 set report [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : ""}]
 set lines {}
-lappend lines [format "%-8s %-6s %7s %10s %10s %10s %9s" clock sinks count "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+lappend lines [format "%-8s %-6s %-6s %7s %10s %10s %10s %9s" clock corner sinks count "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
 foreach clock {clk axi_clk} {
     if {[llength [get_clocks -quiet $clock]] == 0} {
         puts "clock_report: no clock $clock in $sdc_func"
@@ -96,13 +123,13 @@ foreach clock {clk axi_clk} {
         continue
     }
     lassign [spread $flops] count low mean high
-    lappend lines [format "%-8s %-6s %7d %10.1f %10.1f %10.1f %9.1f" $clock flops $count $low $mean $high [expr {$high - $low}]]
-    lappend summary [format "%s insertion %.0f to %.0f ps, skew %.0f ps (%d flops)" $clock $low $high \
+    lappend lines [format "%-8s %-6s %-6s %7d %10.1f %10.1f %10.1f %9.1f" $clock $tag flops $count $low $mean $high [expr {$high - $low}]]
+    lappend summary [format "%s %s insertion %.0f to %.0f ps, skew %.0f ps (%d flops)" $clock $tag $low $high \
         [expr {$high - $low}] $count]
     dict set means $clock $mean
     if {[llength $macros]} {
         lassign [spread $macros] count low mean high
-        lappend lines [format "%-8s %-6s %7d %10.1f %10.1f %10.1f %9.1f" $clock macros $count $low $mean $high [expr {$high - $low}]]
+        lappend lines [format "%-8s %-6s %-6s %7d %10.1f %10.1f %10.1f %9.1f" $clock $tag macros $count $low $mean $high [expr {$high - $low}]]
     }
 }
 
@@ -111,14 +138,14 @@ foreach line $lines {
 }
 if {$report ne ""} {
     file mkdir [file dirname $report]
-    set file [open $report w]
-    puts $file "Clock arrivals at the slow corner, $def"
+    set file [open $report a]
+    puts $file "Clock arrivals at $tag, $wires wires, $def"
     puts $file [join $lines \n]
     close $file
 }
 
 if {[dict exists $means clk] && [dict exists $means axi_clk]} {
-    puts [format "clock_report: mean insertion of axi_clk minus that of clk %.1f ps" \
+    puts [format "clock_report: mean insertion of axi_clk minus that of clk at %s %.1f ps" $tag \
         [expr {[dict get $means axi_clk] - [dict get $means clk]}]]
 }
 if {$misses} {
