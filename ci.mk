@@ -29,8 +29,8 @@ ci-back:
 	$(MAKE) ci-route
 	$(MAKE) vt-check VT_INPUT=$(BUILD_DIR)/eco.def
 	$(MAKE) scan-sim THREADS=$(CI_THREADS) EQ_NETLIST=$(BUILD_DIR)/checks/eco.v
-	$(MAKE) eqcheck-synth
-	$(MAKE) eqcheck-place EQ_NETLIST=$(BUILD_DIR)/checks/eco.v
+	$(MAKE) equiv-synth
+	$(MAKE) equiv-route EQ_NETLIST=$(BUILD_DIR)/checks/eco.v
 	$(MAKE) ci-early
 
 # Reference model and generated cases
@@ -79,7 +79,8 @@ signoff: finish
 signoff-own:
 	$(MAKE) xcheck
 	$(MAKE) vt-check VT_INPUT=$(BUILD_DIR)/final.def
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(BUILD_DIR)/eco.spef
 	$(MAKE) scan-sim EQ_NETLIST=$(BUILD_DIR)/checks/final.v
-	$(MAKE) eqcheck-place EQ_NETLIST=$(BUILD_DIR)/checks/final.v
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD_DIR)/checks/final.v
+	$(MAKE) equiv-route EQ_NETLIST=$(BUILD_DIR)/checks/final.v
 	$(MAKE) check

@@ -13,10 +13,12 @@ module mvr_xcheck_tb #(
   localparam int  IDLE_CYCLES  = 400;
   localparam int  AFTER_CYCLES = 100;
   localparam int  TIMEOUT      = 2000;
+  localparam int  SLOTS        = 64;
 
-  localparam [7:0] REG_STATUS = 8'h04;
-  localparam [7:0] REG_ERROR  = 8'h08;
-  localparam [7:0] REG_HITS   = 8'h0C;
+  localparam [7:0] REG_CONTROL = 8'h00;
+  localparam [7:0] REG_STATUS  = 8'h04;
+  localparam [7:0] REG_ERROR   = 8'h08;
+  localparam [7:0] REG_LAST    = 8'h1C;
 
   // ====================================================================
   // Clocks
@@ -75,7 +77,12 @@ module mvr_xcheck_tb #(
   wire [1:0]   s_axi_rresp;
   wire [15:0]  scan_out;
 
+  // A layout netlist has no LANES parameter
+`ifdef GATE_LEVEL
+  mvr dut (
+`else
   mvr #(.LANES(LANES)) dut (
+`endif
     .clk           (clk),
     .axi_clk       (axi_clk),
     .rst_n         (rst_n),
@@ -184,6 +191,24 @@ module mvr_xcheck_tb #(
     s_axi_rready = 1'b0;
   endtask
 
+  // The core reset clears the status, error bits and counters, so every
+  // readable register must read known. ERROR is read before it is written,
+  // since a write of ones would clear an unknown bit.
+  int reads         = 0;
+  int unknown_reads = 0;
+
+  task automatic read_registers(input string when);
+    logic [31:0] data;
+    for (int address = REG_STATUS; address <= REG_LAST; address += 4) begin
+      axi_read(address[7:0], data);
+      reads++;
+      if ($isunknown(data)) begin
+        unknown_reads++;
+        $error("xcheck: register %h reads %h %s", address[7:0], data, when);
+      end
+    end
+  endtask
+
   task automatic axi_write(input [7:0] address, input [31:0] data);
     int waited = 0;
     bit address_done = 1'b0;
@@ -270,12 +295,36 @@ module mvr_xcheck_tb #(
       results++;
   end
 
+  function automatic [95:0] hit_to(input [5:0] slot);
+    return {2'b00, 16'd0, 16'd0, 3'd0, 1'b0, 5'd0, 5'd0, 3'd0, TRIANGLE, slot, TAG};
+  endfunction
+
+  // Each miss request is answered with a row of zeros
+  int fills = 0;
+
+  task automatic serve_fills(input int expected, input string what);
+    logic [39:0] request;
+    int          waited = 0;
+    while (results < expected) begin
+      if (requests.size() != 0) begin
+        request = requests.pop_front();
+        if ($isunknown(request))
+          fail($sformatf("miss request %h is unknown", request));
+        send_fill({1'b0, request[30:8], request[7:6], request[5:0], 128'd0});
+        fills++;
+      end
+      else begin
+        wait_clk(1);
+      end
+      if (++waited > TIMEOUT * expected)
+        fail($sformatf("%0d of %0d results after %s", results, expected, what));
+    end
+  endtask
+
   initial begin : run
     int          reset_cycles;
-    int          waited;
-    int          fills;
-    logic [31:0] data;
-    logic [39:0] request;
+    int          polls;
+    logic [31:0] status;
 
     if (!$value$plusargs("reset_cycles=%d", reset_cycles))
       reset_cycles = 16;
@@ -299,11 +348,8 @@ module mvr_xcheck_tb #(
     $display("xcheck: idle after reset, %0d edges checked, %0d unknown", checked, unknown);
 
     // Control port
-    axi_read(REG_STATUS, data);
-    if ($isunknown(data))
-      $error("xcheck: STATUS reads %h", data);
+    read_registers("after reset");
     axi_write(REG_ERROR, 32'h0000_000F);
-    axi_read(REG_HITS, data);
 
     // Setup record of one slot, all zero but for the header
     wait_clk(1);
@@ -313,32 +359,44 @@ module mvr_xcheck_tb #(
     // One hit at level 0, whose lines all miss and are filled
     miss_ready = 1'b1;
     res_ready  = 1'b1;
-    send_hit({2'b00, 16'd0, 16'd0, 3'd0, 1'b0, 5'd0, 5'd0, 3'd0, TRIANGLE, SLOT, TAG});
-    fills  = 0;
-    waited = 0;
-    while (results == 0) begin
-      if (requests.size() != 0) begin
-        request = requests.pop_front();
-        if ($isunknown(request))
-          fail($sformatf("miss request %h is unknown", request));
-        send_fill({1'b0, request[30:8], request[7:6], request[5:0], 128'd0});
-        fills++;
-      end
-      else begin
-        wait_clk(1);
-      end
-      if (++waited > TIMEOUT)
-        fail("no result for the hit");
-    end
+    send_hit(hit_to(SLOT));
+    serve_fills(1, "the first hit");
+    $display("xcheck: hit answered after %0d row fills", fills);
+
+    // One hit to every slot, of which only SLOT is valid. Every lane and
+    // every slot valid bit is used, which a single hit leaves unseen.
+    fork
+      for (int slot = 0; slot < SLOTS; slot++)
+        send_hit(hit_to(slot[5:0]));
+      serve_fills(1 + SLOTS, "the slot sweep");
+    join
     miss_ready = 1'b0;
     res_ready  = 1'b0;
-    $display("xcheck: hit answered after %0d row fills", fills);
+    $display("xcheck: %0d hits answered after %0d row fills", results, fills);
+
+    // Invalidate, which waits for every miss request to be answered. The
+    // command crosses to clk, so STATUS bit 1 is first awaited high.
+    axi_write(REG_CONTROL, 32'h0000_0001);
+    polls = 0;
+    do begin
+      axi_read(REG_STATUS, status);
+      if (++polls > TIMEOUT)
+        fail("invalidate does not start");
+    end while (status[1] !== 1'b1);
+    do begin
+      axi_read(REG_STATUS, status);
+      if (++polls > TIMEOUT)
+        fail("invalidate does not end");
+    end while (status[1] !== 1'b0);
+    $display("xcheck: invalidate ended after %0d reads of STATUS", polls);
+    read_registers("after the hits");
 
     wait_clk(AFTER_CYCLES);
     checking = 1'b0;
 
     $display("xcheck: %0d edges, 9 control outputs, %0d unknown", checked, unknown);
-    if (unknown != 0 || checked == 0)
+    $display("xcheck: %0d register reads, %0d unknown", reads, unknown_reads);
+    if (unknown != 0 || checked == 0 || unknown_reads != 0 || reads == 0)
       $fatal(1, "xcheck: FAIL");
     $display("xcheck: PASS");
     $finish;
