@@ -3,17 +3,18 @@
 # Equivalence, scan shift and reset checks with eqcheck and Poppy
 # ----------------------------------------------------------------------
 
-CHECKS_DIR   ?= $(BUILD_DIR)/checks
-EQ_NETLIST   ?= $(CHECKS_DIR)/place.v
-SCAN_NETLIST ?= $(EQ_NETLIST)
-SCAN_REPORT  ?= $(BUILD_DIR)/reports/scan_chains.rpt
-STAGES_DIR   := $(CHECKS_DIR)/synth/stages
-CELL_MODELS  := $(CHECKS_DIR)/cells/cells.v
-CLOCK_GATE   := tb/cells/ICGx1_ASAP7_75t_R.v
-MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
-XCHECK_ARGS  ?=
+CHECKS_DIR     ?= $(BUILD_DIR)/checks
+EQ_NETLIST     ?= $(CHECKS_DIR)/place.v
+SCAN_NETLIST   ?= $(EQ_NETLIST)
+SCAN_REPORT    ?= $(BUILD_DIR)/reports/scan_chains.rpt
+STAGES_DIR     := $(CHECKS_DIR)/synth/stages
+CELL_MODELS    := $(CHECKS_DIR)/cells/cells.v
+CLOCK_GATE     := tb/cells/ICGx1_ASAP7_75t_R.v
+MACRO_MODELS   := $(sort $(wildcard tb/macros/*.v))
+XCHECK_ARGS    ?=
+XCHECK_NETLIST ?= $(CHECKS_DIR)/final.v
 
-.PHONY: eqcheck-synth eqcheck-place scan-sim xcheck
+.PHONY: equiv-synth equiv-route scan-sim xcheck xcheck-netlist
 
 # ----------------------------------------------------------------------
 # Equivalence
@@ -29,11 +30,11 @@ $(CHECKS_DIR)/synth/synth.v: $(BUILD_DIR)/synth.v tools/synth_stages.tcl
 	    > $(CHECKS_DIR)/synth/synth.log 2>&1 || \
 	    { echo "stages: FAIL, gatesyn exit $$?, see $(CHECKS_DIR)/synth/synth.log"; exit 1; }
 
-eqcheck-synth: $(CHECKS_DIR)/synth/synth.v
-	@tools/eqcheck.sh eqcheck-synth tools/eqcheck/synth.yaml $(BUILD_DIR)/synth.v $(STAGES_DIR)
+equiv-synth: $(CHECKS_DIR)/synth/synth.v
+	@tools/eqcheck.sh equiv-synth tools/eqcheck/synth.yaml $(BUILD_DIR)/synth.v $(STAGES_DIR)
 
-eqcheck-place: $(EQ_NETLIST) $(CHECKS_DIR)/synth/synth.v
-	@tools/eqcheck.sh eqcheck-place tools/eqcheck/layout.yaml $(EQ_NETLIST) $(STAGES_DIR) --scan
+equiv-route: $(EQ_NETLIST) $(CHECKS_DIR)/synth/synth.v
+	@tools/eqcheck.sh equiv-route tools/eqcheck/layout.yaml $(EQ_NETLIST) $(STAGES_DIR) --scan
 
 # ----------------------------------------------------------------------
 # Scan shift
@@ -71,4 +72,19 @@ xcheck:
 	    grep -E '^(xcheck|ERROR|FATAL)' $(CHECKS_DIR)/xcheck/sim.log | head -20; \
 	    if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' $(CHECKS_DIR)/xcheck/sim.log; then \
 	        echo "xcheck: FAIL, Poppy exit $$status, see $(CHECKS_DIR)/xcheck/sim.log"; exit 1; \
+	    fi
+
+# The same bench on a layout netlist, with the cell models and scan_en at
+# 0. Each netlist keeps its log in a folder of its own name.
+XCHECK_RUN := $(CHECKS_DIR)/xcheck-$(basename $(notdir $(XCHECK_NETLIST)))
+
+xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(XCHECK_RUN)
+	@poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --top mvr_xcheck_tb -D GATE_LEVEL \
+	    $(CELL_MODELS) $(CLOCK_GATE) $(MACRO_MODELS) $(XCHECK_NETLIST) tests/xcheck/mvr_xcheck_tb.sv \
+	    $(XCHECK_ARGS) > $(XCHECK_RUN)/sim.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(xcheck|ERROR|FATAL|poppy)' $(XCHECK_RUN)/sim.log | head -20; \
+	    if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' $(XCHECK_RUN)/sim.log; then \
+	        echo "xcheck-netlist: FAIL, Poppy exit $$status, see $(XCHECK_RUN)/sim.log"; exit 1; \
 	    fi
