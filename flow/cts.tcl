@@ -223,25 +223,28 @@ puts [format "cts: axi_clk %.1f ps, crossing clk registers %.1f ps, after %d buf
 # buffers.
 
 # The scan input behind a net, through buffers and inverters that repair
-# put on the link, or the chain's output buffer. Placement repair can
-# leave an odd number of inverters on a link, from a flop's QN net that
-# also feeds its functional loads. Every link found is joined again
-# straight to a scan output below, so the sense seen here is dropped.
-proc scan_sink {net chain} {
+# put on the link, or the input of the cell that drives the chain's scan
+# output. Placement repair can share a flop's buffers and inverters
+# between its scan link and its functional loads, and can give the
+# stitched output buffer a functional load, so the chain's end is found
+# by its port and not by that buffer's name. Every link found is joined
+# again straight to a scan output below, so the sense seen here is
+# dropped.
+proc scan_sink {net end} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[$inst getName] eq "scan_out_buffer_$chain" ||
+        if {$inst eq $end ||
             ([string match SDFH* $master] && $pin eq "SI") ||
             ([string match DLL* $master] && $pin eq "D")} {
             lappend found $iterm
         } elseif {[string match BUF* $master] || [string match INV* $master]} {
             set through [[$inst findITerm Y] getNet]
             if {$through ne "NULL"} {
-                lappend found {*}[scan_sink $through $chain]
+                lappend found {*}[scan_sink $through $end]
             }
         }
     }
@@ -272,15 +275,27 @@ set same_leaf 0
 set links 0
 set chain_lines {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    # The port buffer drives the scan output alone.
+    set end ""
+    set port_net [[[block] findBTerm scan_out\[$chain\]] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set end [$iterm getInst]
+        }
+    }
+    if {$end eq "" || [llength [$port_net getITerms]] != 1 || ![string match BUF* [[$end getMaster] getName]]} {
+        error "cts: scan_out\[$chain\] is not driven by a buffer of its own"
+    }
+
     set order {}
     set net [[[block] findBTerm scan_in\[$chain\]] getNet]
     while 1 {
-        set sinks [scan_sink $net $chain]
+        set sinks [scan_sink $net $end]
         if {[llength $sinks] != 1} {
             error "cts: chain $chain has [llength $sinks] scan inputs on net [$net getName]"
         }
         set inst [[lindex $sinks 0] getInst]
-        if {[$inst getName] eq "scan_out_buffer_$chain"} break
+        if {$inst eq $end} break
         lappend order $inst
         set net [scan_output $inst]
     }
