@@ -144,6 +144,7 @@ proc report_figures {stage {timing 1}} {
     set core [[block] getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     lappend figures cells [llength $cells]
+    lappend figures hold_buffers [llength [lmap inst $cells { expr {[string match hold* [$inst getName]] ? 1 : [continue]} }]]
     lappend figures slvt_pct [format %.1f [expr {100.0 * [llength [slvt_cells $cells]] / [llength $cells]}]]
     lappend figures cell_area_um2 [format %.0f $cell_area]
     lappend figures utilization_pct [format %.1f [expr {100.0 * $used / $core_area}]]
