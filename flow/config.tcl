@@ -195,7 +195,16 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_tolerance 20
 set delay_buffer       BUFx4_ASAP7_75t_L
 set delay_chain_max    24
-set hold_margin        5
+set hold_margin        8
+
+# Hold repair pads only the ends under its margin. Left to itself it also
+# padded ends that met it, with 3,259 buffers for 15 missed ends at global
+# route (run record on hold repair).
+#
+# The kit's hold buffers (HB*xp67) give 10 to 30 ps at FF for the area of
+# a BUFx2 to BUFx4. The fractional-drive bar keeps them from synthesis and
+# setup repair, and hold repair alone may take them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------
 # ECO
@@ -203,11 +212,11 @@ set hold_margin        5
 
 # Sign-off extracts and times the layout in a session of its own, and
 # read setup 3 to 7 ps worse than the flow on the first routed block, so
-# a round runs wherever setup has less than its margin in hand. The hold
-# margin is kept small, because every end under it gets a buffer and the
-# routes that this takes.
+# a round runs wherever setup has less than its margin in hand. Hold
+# inside a block reads a few ps worse at the parent's flat timing, so the
+# hold margin keeps 7 ps in hand at every end.
 set eco_setup_margin   10
-set eco_hold_margin    2
+set eco_hold_margin    7
 
 # ----------------------------------------------------------------------
 # Routing

@@ -24,6 +24,18 @@ proc open_corners {name {built 1}} {
 }
 
 # ----------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------
+
+proc repair_hold {margin} {
+    global hold_cells
+    set cells [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    set_dont_use $cells
+}
+
+# ----------------------------------------------------------------------
 # Cell counts
 # ----------------------------------------------------------------------
 
@@ -155,4 +167,65 @@ proc report_figures {stage {timing 1}} {
         puts [format "%s: %-20s %s" $stage $key $value]
     }
     close $file
+}
+
+# ----------------------------------------------------------------------
+# Hold ends by kind
+# ----------------------------------------------------------------------
+
+# Ends under the hold margin at the fast corner by kind: scan links within
+# one leaf net, scan links between leaf nets, SRAM inputs and other
+# functional ends. Skew is the capture clock's arrival less the launch
+# clock's, for ends launched and captured by one clock.
+proc report_hold_ends {file margin} {
+    set kinds {scan_inside scan_between sram functional}
+    foreach kind $kinds {
+        dict set slacks $kind {}
+        dict set skews $kind {}
+    }
+    set ends [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+        set end_pin [get_property $end endpoint]
+        set start_pin [get_property $end startpoint]
+        set capture_pin [get_property $end endpoint_clock_pin]
+        set skew ""
+        set same_net 0
+        if {![get_property $start_pin is_port] && $capture_pin ne ""} {
+            set launch_pin [get_pins -quiet [get_full_name [get_property $start_pin instance]]/CLK]
+            set clock [get_name [get_property $end endpoint_clock]]
+            if {[llength $launch_pin] && $clock eq [get_name [get_property $end startpoint_clock]]} {
+                set skew [expr {[clock_arrival $capture_pin $clock fast] - [clock_arrival $launch_pin $clock fast]}]
+                set same_net [expr {[get_name [get_nets -of_objects $launch_pin]] eq \
+                    [get_name [get_nets -of_objects $capture_pin]]}]
+            }
+        }
+        if {[get_property $end_pin is_port]} {
+            set kind functional
+        } elseif {[get_property $end_pin lib_pin_name] eq "SI"} {
+            set kind [expr {$same_net ? "scan_inside" : "scan_between"}]
+        } elseif {[[[sta::sta_to_db_inst [get_property $end_pin instance]] getMaster] isBlock]} {
+            set kind sram
+        } else {
+            set kind functional
+        }
+        dict lappend slacks $kind [get_property $end slack]
+        if {$skew ne ""} {
+            dict lappend skews $kind $skew
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-13s %6s %9s %9s %9s %9s" kind ends "worst" "mean skew" "max skew" "skew > 0"]
+    foreach kind $kinds {
+        set list [dict get $slacks $kind]
+        set worst [expr {[llength $list] ? [tcl::mathfunc::min {*}$list] : 0}]
+        set list [dict get $skews $kind]
+        set mean [expr {[llength $list] ? [tcl::mathop::+ {*}$list] / [llength $list] : 0}]
+        set most [expr {[llength $list] ? [tcl::mathfunc::max {*}$list] : 0}]
+        set late [llength [lmap skew $list { expr {$skew > 0 ? 1 : [continue]} }]]
+        set line [format "%-13s %6d %9.1f %9.1f %9.1f %9d" $kind [llength [dict get $slacks $kind]] $worst $mean $most $late]
+        puts $out $line
+        puts "hold ends: $line"
+    }
+    close $out
 }

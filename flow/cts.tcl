@@ -256,19 +256,27 @@ proc scan_output {inst} {
     return [[$inst findITerm $pin] getNet]
 }
 
-# Groups are visited east along the south half of the chain's band and
-# west along the north half, as the chains were first stitched.
-proc loop_groups {groups} {
-    set keyed [lsort -real -index 1 [lmap {key center} $groups { list $key [lindex $center 1] }]]
-    set half [expr {[llength $keyed] / 2}]
-    set south [lsort -real -index 1 [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {
-        list [lindex $entry 0] [lindex [dict get $groups [lindex $entry 0]] 0]
-    }]]
-    set north [lsort -real -decreasing -index 1 [lmap entry [lrange $keyed $half end] {
-        list [lindex $entry 0] [lindex [dict get $groups [lindex $entry 0]] 0]
-    }]]
-    return [concat [lmap entry $south { list [lindex $entry 0] 0 }] \
-                   [lmap entry $north { list [lindex $entry 0] 1 }]]
+# Leaf groups are visited in the order of the tree, depth first and west
+# to east among the cells that one cell drives, so that a link between two
+# leaves mostly joins siblings. The part of the tree that two leaves do not
+# share takes the 5% derate on both sides of a hold check.
+proc tree_key {net} {
+    set key {}
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        lassign [$driver getLocation] x y
+        set key [linsert $key 0 [format "%09d.%09d.%s" $x $y [$driver getName]]]
+        set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return [join $key /]
 }
 
 set same_leaf 0
@@ -331,22 +339,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         dict lappend members $leaf [list $x $unit]
         dict lappend groups $leaf [list $x $y]
     }
-    dict for {leaf places} $groups {
-        set count [llength $places]
-        set sum_x [tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]]
-        set sum_y [tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]]
-        dict set groups $leaf [list [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}]]
-    }
+    set keyed_leaves [lmap leaf [dict keys $groups] {
+        list [tree_key [[block] findNet $leaf]] $leaf
+    }]
 
     set previous $input
     set previous_leaf ""
-    foreach entry [loop_groups $groups] {
-        lassign $entry leaf westward
-        set units [lsort -integer -index 0 [dict get $members $leaf]]
-        if {$westward} {
-            set units [lreverse $units]
-        }
-        foreach keyed $units {
+    foreach entry [lsort -index 0 $keyed_leaves] {
+        set leaf [lindex $entry 1]
+        foreach keyed [lsort -integer -index 0 [dict get $members $leaf]] {
             foreach inst [lindex $keyed 1] {
                 set pin [$inst findITerm SI]
                 $pin disconnect
@@ -419,7 +420,8 @@ report_clock_skew -hold
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+report_hold_ends $reports/cts_hold_ends.rpt $hold_margin
+repair_hold $hold_margin
 
 if {[cut_slvt $slvt_share_max]} {
     estimate_parasitics -placement

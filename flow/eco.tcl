@@ -62,7 +62,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # Hold repair pads every end under its margin, so it runs only where the
 # worst end is under it.
 if {[worst min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
 }
 cut_slvt $slvt_share_max
 

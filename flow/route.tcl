@@ -26,7 +26,8 @@ report_figures global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+report_hold_ends $reports/route_hold_ends.rpt $hold_margin
+repair_hold $hold_margin
 if {[cut_slvt $slvt_share_max]} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin
