@@ -89,9 +89,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 	    -rd design=$(BUILD_DIR)/final.def -rd top=$(DESIGN) -rd out=$@ \
 	    > $(BUILD_DIR)/stream.log 2>&1 || { tail $(BUILD_DIR)/stream.log; exit 1; }
 
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds flow/picture.py
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
-	    -rd gds=$< -rd layers=$(call flow_setting,$$klayout_layers) -rd width=800 -rd out=$@ \
+	    -rd lefs="$(call flow_setting,$$tech_lef $$cell_lefs $$macro_lefs)" \
+	    -rd slices="$(call flow_setting,$$lane_instance $$slice_registers)" \
+	    -rd region="$(call flow_setting,$$core_margin $$lane_west_space $$lane_south_space $$lane_north_space)" \
+	    -rd design=$(BUILD_DIR)/final.def -rd width=800 -rd out=$@ \
 	    > $(BUILD_DIR)/picture.log 2>&1 || { tail $(BUILD_DIR)/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------
