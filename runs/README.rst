@@ -45,6 +45,8 @@ Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SL
 14   2026-12-21  finish  +13.6     0       +6.6       0 (107%)  0    101,399  17.8%  66.4%
 15   2026-12-21  finish  +11.5     0       +7.2       0 (109%)  0    102,448  18.5%  66.7%
 16   2026-12-21  finish  +10.1     0       +7.5       0 (112%)  0    102,263  19.0%  66.7%
+17   2026-12-21  finish  +12.9     0       +7.6       n/a       0    100,347  17.2%  66.2%
+18   2026-12-22  finish  +10.7     0       +7.1       0 (107%)  0    94,889   19.4%  65.4%
 ===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
 
 2. Runs
@@ -110,7 +112,15 @@ The runs are described below, with what changed from the one before.
     wide (run record on the static IR drop), judged by the whole
     sign-off run (section 3).
 16. M7 straps of 0.544 um every 6.4 um, within the rule deck's width
-    limit. This is the layout at hand-off (section 3).
+    limit.
+17. Run 16's flow on the RTL with the arbiter's head slot selected slot
+    by slot (commit ae226a2), 9,136 hold buffers. Its scan reorder
+    joined a functional buffer into chain 15, so its netlist was not
+    used (run record on hold repair). Its overflow figure was not kept.
+18. Scan links follow the clock tree, hold repair takes the kit's delay
+    cells and pads only ends under its margin, and each chain's end is
+    found by its port (run record on hold repair): 2,775 hold buffers.
+    This is the layout at hand-off (section 3).
 
 3. Sign-off
 ===========
