@@ -3,7 +3,14 @@
 # GDS of the final DEF with the cell layouts
 # ----------------------------------------------------------------------
 
+import sys
 import klayout.db as db
+
+# KLayout ends with status 0 when a SystemExit carries a message, so an
+# error is printed and the script exits with status 1.
+def fail(message):
+    print(f"stream: {message}", file=sys.stderr)
+    sys.exit(1)
 
 technology = db.Technology()
 technology.load(tech)
@@ -30,7 +37,7 @@ for library in cells.split():
 
 top_cell = layout.cell(top)
 if top_cell is None:
-    raise SystemExit(f"stream: no cell {top} in {design}")
+    fail(f"no cell {top} in {design}")
 
 # The libraries bring every cell of the kit. Those that the design does
 # not place go.
