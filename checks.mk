@@ -30,7 +30,7 @@ vt-check: $(patsubst %.def,%.odb,$(VT_INPUT))
 clock-report:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/clock.rpt
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	    CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS_DIR)/clock.rpt \
 	        openroad -no_init -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1; \
 	    status=$$?; \

@@ -19,8 +19,9 @@ if {![file exists $def]} {
 # Design at one corner
 # ----------------------------------------------------------------------
 
-# CLOCK_CORNER is slow or fast. A routed layout is timed on the flow's
-# extracted parasitics (CLOCK_SPEF), a placed one on estimated wires.
+# CLOCK_CORNER is slow, typical or fast. A routed layout is timed on the
+# flow's extracted parasitics (CLOCK_SPEF), a placed one on estimated
+# wires.
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 if {![dict exists $corner_libs $corner]} {
     puts "clock_report: CLOCK_CORNER is $corner, not one of [dict keys $corner_libs]"
@@ -58,10 +59,10 @@ if {$routed} {
         exit 1
     }
     read_spef $::env(CLOCK_SPEF)
-    set wires "parasitics of [file tail $::env(CLOCK_SPEF)]"
+    set wires "the parasitics of [file tail $::env(CLOCK_SPEF)]"
 } else {
     estimate_parasitics -placement
-    set wires estimated
+    set wires "estimated wires"
 }
 
 # ----------------------------------------------------------------------
@@ -139,7 +140,7 @@ foreach line $lines {
 if {$report ne ""} {
     file mkdir [file dirname $report]
     set file [open $report a]
-    puts $file "Clock arrivals at $tag, $wires wires, $def"
+    puts $file "Clock arrivals at $tag on $wires, $def"
     puts $file [join $lines \n]
     close $file
 }
