@@ -102,9 +102,25 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/picture.py
 # ----------------------------------------------------------------------
 
 VIEW_CORNERS := SS TT FF
-VIEWS := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.lef .v .spef $(VIEW_CORNERS:%=_%.lib))
+VIEW_MODES   := func shift
+VIEWS := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v _lvs.v .spef \
+    $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+
+.PHONY: views-check
 
 views: $(VIEWS)
+
+# The filled and merged GDS of the finish stage is delivered as it is.
+$(BUILD_DIR)/views/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The port paths are timed in four sessions of the timer, kept in
+# checks/views and reused while the netlist, parasitics and constraints
+# stay the same.
+views-check: $(VIEWS)
+	python3 scripts/check_views.py --views $(BUILD_DIR)/views --def $(BUILD_DIR)/final.def \
+	    --work $(BUILD_DIR)/checks/views --threads $(THREADS)
 
 # ----------------------------------------------------------------------
 # Checks
