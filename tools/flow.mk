@@ -29,18 +29,27 @@ $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.inputs
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
 	$(call run_stage,finish,$(LAYOUT) flow/finish.tcl)
 
-# Views: the abstract session first, then one session a corner.
-$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/final.odb flow/views.tcl
-	@mkdir -p $(BUILD_DIR)/views
+# Views: the abstract session first, then one session a mode and a
+# corner.
+VIEWS_DIR := $(BUILD_DIR)/views
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.odb flow/views.tcl constraints/$(DESIGN)_func.sdc
+	@mkdir -p $(VIEWS_DIR)
 	$(call run_stage,views_abstract,VIEW=abstract $(LAYOUT) flow/views.tcl)
 
-$(BUILD_DIR)/views/$(DESIGN).v $(BUILD_DIR)/views/$(DESIGN).spef: $(BUILD_DIR)/views/$(DESIGN).lef
+$(addprefix $(VIEWS_DIR)/$(DESIGN),.v _lvs.v .spef _model.sdc): $(VIEWS_DIR)/$(DESIGN).lef
 
-$(BUILD_DIR)/views/$(DESIGN)_SS.lib: $(BUILD_DIR)/views/$(DESIGN).lef
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(VIEWS_DIR)/$(DESIGN).lef constraints/$(DESIGN)_func.sdc
+	$(call run_stage,views_func,VIEW=func $(LAYOUT) flow/views.tcl)
+
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/$(DESIGN).lef constraints/$(DESIGN)_shift.sdc
+	$(call run_stage,views_shift,VIEW=shift $(LAYOUT) flow/views.tcl)
+
+$(VIEWS_DIR)/$(DESIGN)_SS.lib: $(VIEWS_DIR)/$(DESIGN).lef
 	$(call run_stage,views_slow,VIEW=slow $(LAYOUT) flow/views.tcl)
 
-$(BUILD_DIR)/views/$(DESIGN)_TT.lib: $(BUILD_DIR)/views/$(DESIGN).lef
+$(VIEWS_DIR)/$(DESIGN)_TT.lib: $(VIEWS_DIR)/$(DESIGN).lef
 	$(call run_stage,views_typical,VIEW=typical $(LAYOUT) flow/views.tcl)
 
-$(BUILD_DIR)/views/$(DESIGN)_FF.lib: $(BUILD_DIR)/views/$(DESIGN).lef
+$(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESIGN).lef
 	$(call run_stage,views_fast,VIEW=fast $(LAYOUT) flow/views.tcl)
