@@ -84,3 +84,4 @@ signoff-own:
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD_DIR)/checks/final.v
 	$(MAKE) equiv-route EQ_NETLIST=$(BUILD_DIR)/checks/final.v
 	$(MAKE) check
+	$(MAKE) views-check
