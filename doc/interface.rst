@@ -347,6 +347,11 @@ meet in one cycle, so a read sees the old or the new line, whole.
 A hit that reads a line's tag before the fill is written and parks
 after it requests the line again and waits for the second fill.
 
+A row fill replaces the line that its bank and set held before, whatever
+its tag. Two lines of one bank and set are therefore never resident
+together, and a hit that needs the replaced line misses and requests it
+again.
+
 A fill that has waited 4 cycles is written in the next cycle; the
 block holds ``hit_ready`` low to make room for it.
 
@@ -399,11 +404,19 @@ The counters are 32 bits wide, wrap, and count in the ``clk`` domain.
 They are cleared by a core reset only. Writes to CONTROL bits other
 than bit 0 are ignored.
 
+A read returns the register as it stands at one ``clk`` edge between
+its address handshake and its response. An event or a write that
+changes the register while the read is in progress may or may not be
+included, so the order of the two is free.
+
 5.2 Error bits
 --------------
 
 The ERROR register holds the sticky bits below. Writing 1 to a bit
-clears it.
+clears it. The write takes effect at the first ``clk`` edge after the
+one at which its ``s_axi_bvalid`` rises. An error raised at the edge at
+which its bit is cleared sets the bit again, so no error is lost.
+HIT_RESERVED is raised at the edge after the hit is accepted.
 
 ===  =================  ==============================================
 Bit  Name               Set when

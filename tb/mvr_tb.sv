@@ -18,6 +18,7 @@ module mvr_tb;
   localparam int SWEEP_CYCLES  = 256;
   localparam int SWEEP_SLACK   = 8;
   localparam int CORE_EFFECT   = 3;
+  localparam int FILL_WAIT     = 5;
 
   localparam [7:0] REG_CONTROL       = 8'h00;
   localparam [7:0] REG_STATUS        = 8'h04;
@@ -744,6 +745,8 @@ module mvr_tb;
   bit [95:0]  hit_queue        [$];
   int         hit_queue_source [$];
   bit         hit_hold;
+  int         hit_intervals [$];
+  int         hit_interval_next;
   int         hit_gap_percent;
   int         hit_pause_percent;
   int         hit_pause_left;
@@ -823,6 +826,7 @@ module mvr_tb;
   longint     hit_ready_return;
   longint     fill_ready_return;
   longint     first_hit_after_reset;
+  longint     first_fill_after_reset;
 
   // Control reset tracking (axi_clk edges)
   int         axi_phase;
@@ -840,6 +844,8 @@ module mvr_tb;
   // Invalidate and sweep observation
   int         fill_ready_low_run;
   int         fill_ready_longest_low;
+  int         fill_wait_run;
+  int         fill_wait_longest;
   int         hit_ready_low_run;
   int         hit_ready_longest_low;
   longint     sweep_start;
@@ -982,7 +988,8 @@ module mvr_tb;
         core_r0               = cycle;
         hit_ready_return      = -1;
         fill_ready_return     = -1;
-        first_hit_after_reset = -1;
+        first_hit_after_reset  = -1;
+        first_fill_after_reset = -1;
       end
     end else if (core_phase == 1) begin
       core_phase = 2;
@@ -1161,6 +1168,7 @@ module mvr_tb;
       report_error("hits accepted at two consecutive edges");
     last_hit_edge = cycle;
     hits_accepted = hits_accepted + 1;
+    hit_interval_next = hit_interval_next + 1;
     hits_on_phase[sample_axi_edge] = hits_on_phase[sample_axi_edge] + 1;
     accept_log.push_back(cycle);
     accept_order.push_back(tag);
@@ -1337,6 +1345,8 @@ module mvr_tb;
 
   function automatic void fill_taken();
     int errors_before;
+    if (first_fill_after_reset < 0 && (core_phase == 0 || fill_ready_return >= 0))
+      first_fill_after_reset = cycle;
     if (fill_kind == 1)
       answers_sent = answers_sent + 1;
     if (fill_kind == 2) begin
@@ -1413,6 +1423,10 @@ module mvr_tb;
     end
     if (hit_queue.size() == 0 || hit_hold)
       return;
+
+    // Fixed spacing between acceptances, cycling through the list
+    if (hit_intervals.size() > 0 && cycle + 1 - last_hit_edge < hit_intervals[hit_interval_next % hit_intervals.size()])
+      return;
     if (random_percent(hit_pause_percent)) begin
       hit_pause_left = random_range(20, 60);
       return;
@@ -1464,6 +1478,7 @@ module mvr_tb;
   function automatic void drive_readies();
     case (res_ready_mode)
       0: res_ready = 1'b1;
+      3: res_ready = 1'b0;
 
       // One low window, placed after the next hit taken
       2: begin
@@ -1545,6 +1560,21 @@ module mvr_tb;
         sweep_count = sweep_count + 1;
       end
       fill_ready_low_run = 0;
+    end
+
+    // A row fill waits at most 4 cycles for its bank, so an offered fill
+    // sees fill_ready low for at most FILL_WAIT cycles outside the sweeps
+    if (!sample_fill_ready) begin
+      if (fill_valid && core_phase == 0)
+        fill_wait_run = fill_wait_run + 1;
+    end else begin
+      if (sweep_end != cycle) begin
+        if (fill_wait_run > fill_wait_longest)
+          fill_wait_longest = fill_wait_run;
+        if (fill_wait_run > FILL_WAIT)
+          report_error($sformatf("fill offered for %0d cycles with fill_ready low, outside a sweep", fill_wait_run));
+      end
+      fill_wait_run = 0;
     end
     if (hit_ready_watch && sample_hit_ready)
       hit_ready_high_log.push_back(cycle);
@@ -1759,6 +1789,12 @@ module mvr_tb;
   // held for the decoder and the reference; nothing is queued.
   function automatic int make_triangle(input int level, input bit [5:0] slot, input int value_bits,
                                        output bit [22:0] triangle);
+    triangle = free_triangle();
+    return make_named_triangle(level, slot, value_bits, triangle);
+  endfunction
+
+  function automatic int make_named_triangle(input int level, input bit [5:0] slot, input int value_bits,
+                                             input bit [22:0] triangle);
     bit [511:0] record;
     bit [159:0] word;
     int         size;
@@ -1766,7 +1802,6 @@ module mvr_tb;
     int         first;
     int         displacement [0:32];
     size     = 1 << level;
-    triangle = free_triangle();
     record   = '0;
     for (int field = 0; field < 24; field++)
       record[20 * field +: 20] = 20'(sign_extend(random_next(), value_bits));
@@ -2097,6 +2132,8 @@ module mvr_tb;
   function automatic void run_summary();
     $display("%s: %0d hits, %0d miss requests, %0d results, %0d cycles", test_name, hits_accepted,
              misses_sent, results_delivered, cycle);
+    $display("%s: an offered fill waited up to %0d cycles for fill_ready outside the sweeps", test_name,
+             fill_wait_longest);
   endfunction
 
   // ====================================================================
@@ -2328,6 +2365,8 @@ module mvr_tb;
     if (answers_sent != misses_sent)
       report_error($sformatf("%0d requests but %0d answers after the timing pairs", misses_sent, answers_sent));
     check_counters();
+    replaced_lines();
+    check_counters();
     run_summary();
   endtask
 
@@ -2374,6 +2413,8 @@ module mvr_tb;
     wait_idle("resident hits under backpressure", 300 * hit_count + 4000);
     check_counters();
     res_ready_windows();
+    check_counters();
+    late_average_holds();
     check_counters();
     run_summary();
   endtask
@@ -2515,8 +2556,89 @@ module mvr_tb;
     wait_idle("hit with bit 95 set", 2000);
     expect_error_register("hit with bit 95 set");
     clear_errors(4'b1011);
+    error_clear_meets_hit(donor);
     check_counters();
     run_summary();
+  endtask
+
+  // A write of 1 to HIT_RESERVED and a hit with bit 95 set, accepted from
+  // 5 clk edges before to 4 after the edge R at which s_axi_bvalid rises.
+  // The write acts at R + 1 and the hit's error at its acceptance edge + 1,
+  // so the bit must read 1 exactly when the hit was accepted at R or later.
+  task automatic error_clear_meets_hit(input int donor);
+    bit [95:0] hit;
+    bit [31:0] data;
+    longint    start;
+    longint    planned;
+    longint    handshake;
+    longint    response;
+    int        waited;
+    int        set_count;
+    bit        expect_set;
+    hit     = hit_words[donor];
+    hit[95] = 1'b1;
+    set_count = 0;
+    for (int offset = -5; offset <= 4; offset++) begin
+      hit_hold = 1'b1;
+      void'(push_hit(hit, donor));
+      axi_acquire();
+      @(posedge axi_clk);
+      #(DRIVE_NS / 2);
+      start     = cycle;
+      planned   = start + 6 + offset;
+      handshake = -1;
+      response  = -1;
+      waited    = 0;
+
+      // Write driven after edge start + 2, so R is start + 6 with the port idle
+      while (response < 0 || hit_queue.size() > 0) begin
+        if (cycle == start + 2) begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr  = REG_ERROR;
+          s_axi_wvalid  = 1'b1;
+          s_axi_wdata   = 32'h0000_0008;
+          s_axi_wstrb   = 4'b0001;
+          s_axi_bready  = 1'b1;
+        end
+        if (cycle == planned - 1)
+          hit_hold = 1'b0;
+        @(posedge clk);
+        #(DRIVE_NS / 2);
+        if (sample_axi_edge && axi_edge_cycle == cycle) begin
+          if (axi_aw_fire && axi_w_fire) begin
+            handshake     = cycle;
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid  = 1'b0;
+          end
+          if (axi_b_fire) begin
+            response     = cycle - 2;
+            s_axi_bready = 1'b0;
+            if (axi_bresp_seen != RESP_OKAY)
+              report_error("ERROR write beside a reserved-bit hit did not answer OKAY");
+          end
+        end
+        waited = waited + 1;
+        if (waited > 200)
+          finish_fail("ERROR write beside a reserved-bit hit not finished");
+      end
+      axi_busy = 1'b0;
+      hit_hold = 1'b0;
+      if (handshake < 0 || handshake + 2 != response)
+        report_error($sformatf("ERROR write taken at cycle %0d, s_axi_bvalid rose at %0d", handshake, response));
+      expect_set              = last_hit_edge >= response;
+      set_count               = set_count + expect_set;
+      expected_error_reserved = expect_set;
+      wait_cycles(8);
+      read_register(REG_ERROR, data);
+      if (data[3] != expect_set)
+        report_error($sformatf("hit with bit 95 accepted at cycle %0d, ERROR write's bvalid rose at %0d: HIT_RESERVED reads %0d",
+                               last_hit_edge, response, data[3]));
+      if (offset == 0 && last_hit_edge != response)
+        report_error($sformatf("hit planned at the bvalid edge %0d was accepted at %0d", response, last_hit_edge));
+      clear_errors(4'b1000);
+    end
+    wait_idle("hits beside ERROR writes", 2000);
+    $display("errors: 10 ERROR writes beside a reserved-bit hit, HIT_RESERVED kept by %0d", set_count);
   endtask
 
   // STATUS polled until an invalidate has come and gone. The invalidate
@@ -2754,6 +2876,9 @@ module mvr_tb;
     if (first_hit_after_reset != hit_ready_return)
       report_error($sformatf("hit offered when hit_ready returned at cycle %0d was accepted at cycle %0d",
                              hit_ready_return, first_hit_after_reset));
+    if (first_fill_after_reset != fill_ready_return)
+      report_error($sformatf("fill offered when fill_ready returned at cycle %0d was accepted at cycle %0d",
+                             fill_ready_return, first_fill_after_reset));
 
     // The first hit names a slot that the reset cleared
     res_ready_mode     = 0;
@@ -3009,6 +3134,76 @@ module mvr_tb;
         $display("miss: timing pair %0d had its fill taken %0d cycles after the second hit", offset, taken_at);
     end
     $display("miss: second hit requested the line again with the fill taken at offsets%s", again);
+  endtask
+
+  // Two triangles whose IDs differ only above bit 7 put every row line in
+  // one bank and set. One hit on each is sent in turn, each once the other
+  // has finished, so from the third hit on every line that a hit must read
+  // has been replaced and must be requested again. Request counts are no
+  // longer bounded from here on, since the bench takes a filled line as
+  // resident for good.
+  task automatic replaced_lines();
+    int        slots [$];
+    int        first;
+    int        size;
+    int        i;
+    int        j;
+    bit        down;
+    int        again;
+    int        requested [0:3];
+    bit [22:0] triangle [0:1];
+    bit [95:0] hit [0:1];
+    bit [30:0] keys [$];
+    int        earlier [bit [30:0]];
+    spare_slots(slots);
+    if (slots.size() < 2)
+      finish_fail("no slots left for the replaced lines");
+    first = make_triangle(4, slots[0], 20, triangle[0]);
+    push_record(first);
+    triangle[1] = triangle[0];
+    for (int bit_index = 8; bit_index < 23 && triangle[1] == triangle[0]; bit_index++) begin
+      triangle[1] = triangle[0] ^ (23'd1 << bit_index);
+      if (row_lookup.exists({triangle[1], 2'd0, 6'd0}))
+        triangle[1] = triangle[0];
+      for (int k = 0; k < hit_count && triangle[1] != triangle[0]; k++)
+        if (hit_words[k][44:22] == triangle[1])
+          triangle[1] = triangle[0];
+    end
+    if (triangle[1] == triangle[0])
+      finish_fail("no free triangle ID shares the sets of the first");
+    first = make_named_triangle(4, slots[1], 20, triangle[1]);
+    push_record(first);
+    wait_fills("records for the replaced lines", 400);
+
+    size   = 16;
+    down   = random_percent(50);
+    j      = random_range(0, size - 1 - down);
+    i      = random_range(0, size - 1 - down - j);
+    hit[0] = make_hit(slots[0], triangle[0], 4, i, j, down, 3'(random_next()));
+    hit[1] = hit[0];
+    hit[1][21:16] = slots[1];
+    hit[1][44:22] = triangle[1];
+
+    line_bounds       = 1'b0;
+    answer_delay_mode = 0;
+    for (int round = 0; round < 4; round++) begin
+      hit_lines(hit[round % 2], 1'b1, keys);
+      earlier.delete();
+      foreach (keys[k])
+        earlier[keys[k]] = requested_lines.exists(keys[k]) ? requested_lines[keys[k]] : 0;
+      void'(push_hit(hit[round % 2], -1));
+      wait_idle("hit on replaced lines", 2000);
+      again = 0;
+      foreach (keys[k])
+        if (requested_lines.exists(keys[k]) && requested_lines[keys[k]] > earlier[keys[k]])
+          again = again + 1;
+      requested[round] = again;
+      if (again != keys.size())
+        report_error($sformatf("hit %0d on triangle %0d requested %0d of the %0d lines it must read, which the other triangle's lines replaced",
+                               round, triangle[round % 2], again, keys.size()));
+    end
+    $display("miss: lines of triangles %0d and %0d share banks and sets; the hits in turn requested %0d, %0d, %0d and %0d lines",
+             triangle[0], triangle[1], requested[0], requested[1], requested[2], requested[3]);
   endtask
 
   // STATUS read continuously, with the cycles of each read
@@ -3458,6 +3653,81 @@ module mvr_tb;
              most);
   endtask
 
+  // Hits at the top corner (0, N) with edges a + b = N and a = 0 decimated.
+  // Their last vertex completes two averages, and the diagonal one is
+  // written a phase after the entry. With res_ready low, a lane's third
+  // hit finds a full result buffer at phase 33 and holds the lane, while
+  // its fourth hit is 14 to 24 phases behind, so across the sweep the
+  // hold falls on that write in every vertex unit. Consecutive hits of a
+  // lane alternate between two triangles, so a lost write leaves the
+  // other triangle's position in its slot.
+  task automatic late_average_holds();
+    int        slots [$];
+    int        first;
+    int        shape_level [$];
+    int        shape_i [$];
+    int        shape_j [$];
+    int        shape_down [$];
+    int        accepted;
+    int        bursts;
+    int        waited;
+    int        made;
+    bit [22:0] triangle [0:3];
+    bit [95:0] hit;
+    spare_slots(slots);
+    if (slots.size() < 5)
+      finish_fail("fewer than five slots left for the late-average holds");
+
+    // Shapes that fetch (0, N), with 3 to 7 entries
+    shape_level = {1, 5, 5, 5, 5};
+    shape_i     = {0, 0, 0, 1, 0};
+    shape_j     = {1, 31, 30, 30, 30};
+    shape_down  = {0, 0, 1, 0, 0};
+    made = 0;
+    foreach (shape_level[shape])
+      if (shape == 0 || shape_level[shape] != shape_level[shape - 1])
+        for (int copy = 0; copy < 2; copy++) begin
+          first = make_triangle(shape_level[shape], slots[1 + made], 20, triangle[made]);
+          push_record(first);
+          push_triangle_lines(triangle[made], shape_level[shape]);
+          made = made + 1;
+        end
+    wait_fills("lines for the late-average holds", 4000);
+    wait_cycles(12);
+
+    hit_gap_percent   = 0;
+    hit_pause_percent = 0;
+    bursts            = 0;
+    foreach (shape_level[shape]) begin
+      for (int gap = 14; gap <= 24; gap++) begin
+        hit_intervals     = {gap / 3 + (gap % 3 > 0), gap / 3 + (gap % 3 > 1), gap / 3};
+        hit_interval_next = 0;
+        res_ready_mode    = 3;
+        accepted          = hits_accepted;
+        for (int k = 0; k < 4 * lanes; k++) begin
+          made = 2 * (shape_level[shape] > 1) + k % 2;
+          hit  = make_hit(slots[1 + made], triangle[made], shape_level[shape], shape_i[shape], shape_j[shape],
+                          shape_down[shape], random_percent(50) ? 3'b110 : 3'b111);
+          void'(push_hit(hit, -1));
+        end
+        waited = 0;
+        while (hits_accepted < accepted + 4 * lanes) begin
+          @(posedge clk);
+          waited = waited + 1;
+          if (waited > 1000)
+            finish_fail($sformatf("late-average burst at gap %0d not taken", gap));
+        end
+        wait_cycles(60);
+        res_ready_mode = 0;
+        hit_intervals.delete();
+        wait_idle("late-average burst", 2000);
+        bursts = bursts + 1;
+      end
+    end
+    $display("backpressure: %0d bursts of %0d top-corner hits, lane load gaps of 14 to 24 cycles", bursts,
+             4 * lanes);
+  endtask
+
   // Every micro-triangle of levels 0 to 5, with random decimation, first
   // on a cold cache and then with every line resident. The row windows
   // start at every column of a line, the last one included.
@@ -3545,6 +3815,7 @@ module mvr_tb;
     result_error_count  = 0;
     lanes               = 3;
     hit_pause_left      = 0;
+    hit_interval_next   = 0;
     trim_hits_at_reset  = 1'b0;
     fresh_tag           = 0;
     last_hit_edge       = -10;
@@ -3562,6 +3833,7 @@ module mvr_tb;
     hit_ready_return    = -1;
     fill_ready_return   = -1;
     first_hit_after_reset = -1;
+    first_fill_after_reset = -1;
     axi_phase           = 0;
     axi_a0              = -10;
     axi_b0              = -10;
@@ -3576,6 +3848,8 @@ module mvr_tb;
     axi_busy            = 1'b0;
     fill_ready_low_run     = 0;
     fill_ready_longest_low = 0;
+    fill_wait_run          = 0;
+    fill_wait_longest      = 0;
     hit_ready_low_run      = 0;
     hit_ready_longest_low  = 0;
     status_poll_stop       = 1'b0;
