@@ -259,9 +259,19 @@ lane and each pipeline register group.
 Every flip-flop is a scan flip-flop in 16 balanced chains, stitched by
 location after global placement. A chain that crosses from ``axi_clk``
 to ``clk`` gets a lockup latch. Once the clock tree stands, the ``clk``
-part of each chain is put in order again by leaf clock net, so that
-most scan links join flip-flops of one leaf buffer and need no hold
-buffers. The chains keep their cells and lengths.
+part of each chain is put in order again leaf net by leaf net, and the
+leaf nets are visited depth first along the tree. Most scan links then
+join flip-flops of one leaf buffer, and most of the others join leaves
+of one parent buffer, so that little of the tree lies between the two
+ends of a link and takes the 5% derate. The chains keep their cells
+and lengths, and each chain's end is the buffer that drives its
+``scan_out`` port.
+
+Hold repair may use the kit's HB delay cells, and pads only the ends
+under its margin: 8 ps at the tree and global route stages and 7 ps in
+the ECO stage, because hold inside a block reads a few ps worse in the
+parent's flat timing. The SRAM inputs need 50 ps of hold at every
+corner and take about 800 of the 2,775 hold buffers of run 18.
 
 A placement script fixes each lane's position, difference and normal
 flip-flops on a grid before global placement, one column a bit and one
@@ -296,11 +306,142 @@ No patch row has column 4 as its lowest fetched entry, so the geometry
 unit's arm for that case is never reached. Coverage excludes it, and
 the enumeration fails if a hit ever reaches it. With that exclusion the
 testbench's runs cover every counted line and branch of the RTL
-(sign-off coverage check, run 15).
+(sign-off coverage check, run record on the surviving mutants).
 
 The self-checking testbench drives the block's ports only and compares
-every result with the model's. Its runs are listed in the testbench
-itself and in the run table of the README.
+every result with the model's. It has ten runs, each named by its
+``+test`` argument, and the sign-off ``bench`` check makes all of them
+in Verilator in 10.1 s together, against the 40 s allowed. Each
+requirement and the run that shows it are listed below. The figures
+are those of the runs made for the run record on the surviving
+mutants.
+
+=================================  ================  ========================================
+Requirement                        Run               Shown by
+=================================  ================  ========================================
+Results bit for bit                every run         all 176 bits of every result against
+                                                     results.hex, or against the testbench's
+                                                     own reference, which agrees with
+                                                     results.hex on every case hit at load
+Rate on resident rows              ``workload``      FIGURE resident_cycles_per_hit 4.00
+Rate on seam-heavy hits            ``seam``          FIGURE resident_cycles_per_hit 4.00
+Gather bound of 7 cycles           ``gather``,       FIGURE gather_cycles 6 in both, for hits
+                                   ``miss``          alone, in bursts and behind a hit that
+                                                     missed, and either run fails above 7
+Core reset alone, mid-traffic      ``reset_core``    two resets with hits, fills, miss
+                                                     requests and an AXI read in flight, R2
+                                                     on and between ``axi_clk`` edges, and
+                                                     six between setup beats 1 and 2
+Control reset alone, mid-traffic   ``reset_axi``     a read response and a write address
+                                                     pending, hits taken during the reset,
+                                                     and counters and ERROR kept
+First cycle after a core reset     ``reset_core``    a hit and a fill offered through the
+                                                     reset are taken at the edge at which
+                                                     ``hit_ready`` and ``fill_ready`` return,
+                                                     259 cycles after release, and CONTROL
+                                                     writes and HITS reads offered at every
+                                                     ``axi_clk`` edge are taken only once the
+                                                     sweep has begun
+First cycle after a control reset  ``reset_axi``     an ERROR read and a write to 0x40
+                                                     offered with the release are answered,
+                                                     with HIT_RESERVED kept and SLVERR
+No transfer while in reset         every run,        every ready and valid of the domain
+                                   ``reset_core``,   judged low from the effect edge until
+                                   ``reset_axi``     the domain is ready again
+Slice flops on scripted sites      ``make check``    floorplan check: 3,483 slice flops, none
+                                                     off its site
+=================================  ================  ========================================
+
+Requests can meet on one address or resource at the places listed
+below. The interface datasheet gives the outcome of each in the section
+named, and the run named makes them meet.
+
+=====================================  =======  ================================  =================
+Meeting point                          Section  Outcome                           Run
+=====================================  =======  ================================  =================
+Row fill and a read of its bank        4.3      never in one cycle, so the read   every cold run
+                                                sees the old or the new line
+Fill around a hit's tag read           4.3      the hit requests the line again   ``miss``, fill at
+                                                and waits for the second fill     0 to 10 cycles
+Two hits missing one line              4.3      one request each                  ``miss``
+Row fill waiting for its bank          4.3      written after 4 cycles at most,   every run
+                                                ``hit_ready`` held low
+Two lines of one bank and set          4.3      the later fill replaces the       ``miss``
+                                                line, which is requested again
+Setup beats between row fills          4.4      allowed                           ``reset_core``,
+                                                                                  ``backpressure``
+Slot rewrite and hits naming it        4.4      only after their results          ``backpressure``
+Beat out of its sequence               4.4      sequence ends, error bit set      ``errors``
+ERROR clear and an error at one edge   5.2      the error wins and the bit        ``errors``
+                                                stays set
+Register read and a change of it       5.1      order free                        ``reset_axi``,
+                                                                                  ``miss``
+Invalidate and hits or open requests   5.3      waits for all, then sweeps        ``axi``
+Second invalidate during one           5.3      merged into it                    ``axi``
+Invalidate during the reset sweep      5.3      runs after that sweep             ``reset_core``
+AXI transfer at a reset's effect edge  6        discarded, and owed responses     ``reset_core``
+                                                complete
+Fill for a request before a reset      6        taken after the sweep as an       ``reset_core``
+                                                ordinary fill
+Results of several lanes               4.1      dispatch order                    ``workload``,
+                                                                                  ``seam``
+=====================================  =======  ================================  =================
+
+The order of a register read and a change of that register is free, so
+the runs check such reads only against bounds. The fill bound is checked
+at the port, as the cycles in which an offered fill sees ``fill_ready``
+low outside the sweeps. The runs reach at most 3 of the 5 allowed, and
+no run forces a fill to wait the full 4 cycles.
+
+The sign-off mutants check drew three mutants that no run caught. Each
+is answered below. The proofs are made by the script
+tests/proofs/prove_mutants.py, which fails when a proof does not close.
+It proves a mutated module equal to the original with Yosys, and takes
+each block behind a clock gate as a flop with the gate's enable.
+
+The window extractor of each bank channel keeps a window only while
+``shift <= 13``. A mutant that tests ``shift <= 15`` changes no output,
+because shifts 14 and 15 move only the zero fill of the shifter into
+the window. The proof ``window_range`` shows the mutated extractor equal
+to the original at its ports for every input. It fails for
+``shift <= 12``.
+
+The entry selector marks patch entry (1, 1) as on the diagonal when
+i + j + 2 equals N + 4. With bit 5 of that sum stuck at 0, the sum
+changes only where it reaches 32. For i + j of 30 or 31, which only
+level 5 allows, both tests are false, since N + 4 is then 36. Every
+other such sum needs an i + j that no hit may carry (interface
+datasheet, section 2.1). The proof ``diagonal_entry_7`` shows the
+mutated selector equal to the original, signal by signal and flop by
+flop, under that rule for hits of levels 0 to 5. It fails without the
+rule, and when the bit is stuck for every entry. The lane's input
+registers hold only accepted hits whenever the selector's words are
+used.
+
+A vertex that completes a decimated neighbour on edge a = 0 and one on
+edge a + b = N at once, the corner (0, N), writes the diagonal average
+a phase later from ``late_q``. The mutant lets ``late_q`` change while
+the lane holds, which loses that write when a hold falls in exactly
+that phase. A lane holds only when an older hit reaches phase 33 with
+its result buffer full, and no run held one there. The ``backpressure``
+run now ends with bursts of top-corner hits under ``res_ready`` held
+low, with lane load gaps of 14 to 24 cycles. The gaps cover the phases
+of the late write in the x, y and z units for hits of 3 to 7 entries.
+Consecutive hits of a lane alternate between two triangles, so a lost
+write leaves a wrong position behind. The mutant fails that run on 5
+results, and the same fault in every vertex unit on 31.
+
+The check made after these changes caught 28 of 30 and 19 of 20. Its
+survivors are the two mutants proved above and one in control logic
+that the first check had set aside by rule. That mutant loads
+``shift_ref`` in the entry selector at every tick of its clock gate
+rather than in phase 0 alone. A hit holds the lane's input registers
+from phase 0 to phase 11, and the lane never holds in those phases, so
+each such load repeats the value of phase 0. The proof
+``shift_ref_load`` shows the mutated selector equal to the original
+under that schedule, with ``scan_en`` at 0, and fails when the load is
+moved to phase 1. The schedule is the lane's design rule and is
+assumed by the proof, not proved.
 
 9. Sizing
 =========
@@ -328,11 +469,10 @@ because the lanes' registers bring 22,095 flip-flops against the
 16,000 planned.
 
 The frozen RTL synthesizes to 84,413 cells with 22,670 flip-flops at
-three lanes (run 11), and 84,245 after the first change since the
-freeze (run 13). After the clock trees, hold repair and the ECO stage,
-the routed block of run 15 holds 102,448 cells besides its 8,813 taps
-and the fill, 8,762 of them hold buffers added at the clock tree
-stage.
+three lanes (run 11), 84,245 after the first change since the freeze
+(run 13) and 84,115 after the second (run 18). After the clock trees,
+hold repair and the ECO stage, the routed block of run 18 holds 94,889
+cells besides its taps and the fill, 2,775 of them hold buffers.
 
 10. Sign-off
 ============
