@@ -38,6 +38,7 @@ ci-model:
 	python3 model/mvr_model.py --selftest
 	python3 model/enumerate_patches.py
 	python3 model/gen_cases.py --check
+	python3 tests/proofs/prove_mutants.py
 
 # Design description, lock and testbench
 ci-function:
