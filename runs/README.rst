@@ -125,97 +125,50 @@ The runs are described below, with what changed from the one before.
 3. Sign-off
 ===========
 
-Excerpts of sign-off's reports on runs 7 and 9 are kept in the run
-record on the sign-off of routed layouts. Figures that rest on the
-SRAMs' timing views are estimates, because those views are typical
-only. The picture runs/layout.png shows run 16, drawn by ``make
+Excerpts of sign-off's reports on earlier layouts are kept in the run
+records on the sign-off of routed layouts (runs 7 and 9) and on the
+whole runs of runs 14 to 16 in the history of this file. Figures that
+rest on the SRAMs' timing views are estimates, because those views are
+typical only. The picture runs/layout.png shows run 18, drawn by ``make
 finish``.
 
 The whole sign-off run (``signoff run signoff/mvr.toml -j 4
---record``) was made on run 15, in both modes at SS, TT and FF. Its
-figures are recorded in runs/signoff.csv, which the command writes.
-It failed two checks:
+--record``) was made on run 18 at commit f5e6f22, in both modes at SS,
+TT and FF, and wrote runs/signoff.csv. It ended in SIGNOFF PASS:
 
 ::
 
-    FAIL  gatesim      10 of 20 items passed, 5795 s
-            fail final/test=workload: fails from seed2: BENCH FAIL, after: ERROR (cycle 2): miss request a3653263d7 names line (triangle 6632035, s 3, b 23), level 6, slot 40, which no accepted hit needs
-    FAIL  drc          3 of 4 items passed, 7359 s
-            fail rule/M7.W.2: 48 of 'Max. horizontal width of M7 : 640nm' at (68.28, 79.48) in mvr, (61.88, 82.68) in mvr, (74.68, 82.68) in mvr and 45 more; stock blocks have none
-            note: the deck ran on 113 of the die's 561 windows; --seed draws others
-
-Both were mended after the run. The testbench took a miss request
-that left before the first core reset had acted, from a random start,
-as one that no hit needed; it now counts miss requests and results from
-the reset's effect. Run 15's final netlist then passed all ten runs
-from the four starts of the gate-level check (40 runs, made with the
-command lines that sign-off wrote beside its logs). The M7 straps of
-1.088 um broke the deck's width limit of 0.64 um, and run 16 has twice
-as many straps of 0.544 um. Every other check passed or had nothing to
-judge:
-
-::
-
-    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  size         2 of 2 items passed, 94 s
-    PASS  design       14 of 14 items passed, 98 s
-    PASS  structure    7 of 7 items passed, 109 s
-    N/A   antenna      the kit has no antenna rules
-    PASS  equiv        6 of 6 items passed, 818 s
-    PASS  placement    4 of 4 items passed, 820 s
-    PASS  crossings    3 of 3 items passed, 1491 s
-    PASS  rtl          7 of 7 items passed, 1910 s
-    PASS  lvs          7 of 7 items passed, 2186 s
-    PASS  grid         7 of 7 items passed, 2352 s
-    PASS  bench        14 of 14 items passed, 2435 s
-    PASS  coverage     4 of 4 items passed, 2816 s
-    PASS  electrical   13 of 13 items passed, 3122 s
-    PASS  parasitics   3 of 3 items passed, 3130 s
-    PASS  corners      11 of 11 items passed, 3138 s
-    PASS  slack        36 of 36 items passed, 3138 s
-    PASS  power        4 of 4 items passed, 3581 s
-    PASS  macros       15 of 15 items passed, 4031 s
-    PASS  ir           2 of 2 items passed, 4803 s
-    PASS  routing      6 of 6 items passed, 6448 s
-    PASS  exceptions   3 of 3 items passed, 6504 s
-    PASS  constrained  19 of 19 items passed, 6506 s
-    PASS  clocks       16 of 16 items passed, 6506 s
-    PASS  sdc          21 of 21 items passed, 6507 s
-    PASS  mutants      2 of 2 items passed, 7658 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        2 of 2 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   record       14 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL mvr (not signed off): 26 passed; failed: gatesim, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Sign-off then judged run 16 with ``--only drc,power,ir,slack,
-electrical,routing``:
-
-::
-
-    PASS  electrical   13 of 13 items passed, 1343 s
-    PASS  slack        36 of 36 items passed, 1348 s
-    PASS  power        4 of 4 items passed, 1839 s
-    PASS  routing      6 of 6 items passed, 2735 s
-    PASS  ir           2 of 2 items passed, 3093 s
-    PASS  drc          3 of 3 items passed, 4014 s
+    PASS  design       14 of 14 items passed, 115 s
+    PASS  size         2 of 2 items passed, 122 s
+    PASS  structure    7 of 7 items passed, 154 s
+    PASS  crossings    3 of 3 items passed, 819 s
+    PASS  lvs          7 of 7 items passed, 2158 s
+    PASS  rtl          6 of 6 items passed, 2254 s
+    PASS  placement    4 of 4 items passed, 2266 s
+    PASS  bench        14 of 14 items passed, 2377 s
+    PASS  grid         7 of 7 items passed, 2562 s
+    PASS  coverage     4 of 4 items passed, 3221 s
+    PASS  equiv        6 of 6 items passed, 4264 s
+    PASS  electrical   13 of 13 items passed, 4894 s
+    PASS  parasitics   3 of 3 items passed, 4903 s
+    PASS  corners      11 of 11 items passed, 4917 s
+    PASS  slack        36 of 36 items passed, 4918 s
+    PASS  power        4 of 4 items passed, 5061 s
+    PASS  macros       15 of 15 items passed, 5137 s
+    PASS  ir           2 of 2 items passed, 6368 s
+    PASS  gatesim      20 of 20 items passed, 6496 s
+    PASS  routing      6 of 6 items passed, 7949 s
+    PASS  drc          3 of 3 items passed, 9105 s
             note: the deck ran on 113 of the die's 561 windows; --seed draws others
-            note: 165736 markers lie in 14 rules that stock blocks break too, and are not judged
-    SIGNOFF PARTIAL mvr (not signed off): 6 passed
+            note: 167429 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  exceptions   3 of 3 items passed, 9289 s
+    PASS  constrained  19 of 19 items passed, 9291 s
+    PASS  clocks       16 of 16 items passed, 9291 s
+    PASS  sdc          21 of 21 items passed, 9292 s
+    PASS  mutants      2 of 2 items passed, 9604 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS mvr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-No whole run has been made on run 16, and the gate-level check has not
-been run by sign-off on the mended testbench. The table gives the main
-figures of both layouts.
-
-=============================  ==================  ==================
-Figure                         Run 15              Run 16
-=============================  ==================  ==================
-Setup WNS, SS, func            +14.1 ps            +14.5 ps
-Hold WNS, func, worst corner   +3.1 ps (TT)        +7.2 ps (FF)
-Static IR drop, VDD and VSS    1.63%, 2.17%        1.64%, 1.63%
-Power at TT, workload          180 mW              181 mW
-DRC deck                       48 markers, M7.W.2  pass
-Cells, routed                  102,448             102,263
-=============================  ==================  ==================
+The run record on the sign-off of run 18 gives its figures, the two
+further draws of the DRC deck and the release run.

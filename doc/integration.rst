@@ -1,0 +1,496 @@
+.. ----------------------------------------------------------------------
+.. integration.rst
+.. Integration notes for the RT core
+.. ----------------------------------------------------------------------
+
+================================
+Insulator-MVR integration notes
+================================
+
+Insulator-MVR is hardened as one flat ASAP7 block (level ``mvr``) at
+1.41 GHz, with 18 SRAM macros and three reconstruction lanes. The RT
+core places it as a hard macro, connects its south and west edge pins,
+times it with the views of section 1 and feeds its supply from bumps
+that land on its M9 straps. The layout at hand-off is routed run 18,
+which the whole sign-off run passed (section 10). Run numbers are those
+of the run table in runs/.
+
+The main figures of the block are listed below.
+
+==============================  ==============================  ======
+Figure                          Value                           Run
+==============================  ==============================  ======
+Die (outline)                   324.54 x 163.35 um              18
+Core                            322.38 x 161.19 um, 1.08 um     18
+                                inside the die on every side
+Cells, routed                   94,889, not counting taps       18
+                                and fillers
+Scan flip-flops                 22,670                          18
+Setup WNS, SS, func             +9.0 ps (sign-off)              18
+Hold WNS, func, worst corner    +4.3 ps at FF (sign-off)        18
+==============================  ==============================  ======
+
+1. Views
+========
+
+``make views`` writes the hand-off views of the final layout to
+$(BUILD_DIR)/views/, by default build/mvr/views/. They are listed
+below.
+
+==============  ==============================================  ===================
+File            Content                                         Corner or mode
+==============  ==============================================  ===================
+mvr.gds         layout with filler cells, the kit's cell        all
+                layouts merged in
+mvr.lef         abstract with outline, signal pins, M9 supply   all
+                pins and obstructions
+mvr_SS.lib      timing model                                    SS (0.63 V, 100 C),
+                                                                func
+mvr_TT.lib      timing model                                    TT, func
+mvr_FF.lib      timing model                                    FF, func
+mvr.v           final netlist without physical-only cells       all
+mvr_lvs.v       final netlist with physical-only cells          LVS
+mvr.spef        parasitics of the final layout                  every corner
+mvr_func.sdc    constraints of the functional mode              func
+mvr_shift.sdc   constraints of scan shift                       shift
+==============  ==============================================  ===================
+
+The timing models are written from the functional constraints without
+their driving cells, on the parasitics of mvr.spef. They do not model
+the shift mode, which the parent times with mvr.v, mvr.spef and
+mvr_shift.sdc. The kit has one set of extraction rules, so one SPEF
+serves every corner. The SRAM macros have no layout in the kit, and the
+GDS holds only their outline and pins (section 10).
+
+The SDC files stand alone. Each port delay is written against its
+clock with the block's reference register as ``-reference_pin``
+(section 4), which keeps the budget of the source constraints. The
+Liberty views' setup and hold arcs include the block's 5% derates, but
+their clock-to-output arcs are at nominal delay, so the parent applies
+its own derate to them as to any cell (run record on the hand-off
+views).
+
+2. Pins
+=======
+
+Signal pins lie on the south and west edges only, at the die boundary,
+0.240 um deep. The north and east edges carry none. Each edge keeps
+4.0 um free at both ends and spreads its pins evenly over the rest. The
+pins sit on the routing tracks, so neighbouring pitches alternate about
+the nominal pitch. The edges are listed below (run 18).
+
+=====  =====  ====  ===============  ==========  ==============  ======================
+Edge   Layer  Pins  Pin (um)         Pitch (um)  Placed (um)     Extent of centres (um)
+=====  =====  ====  ===============  ==========  ==============  ======================
+South  M5     480   0.024 x 0.240    0.659       0.624, 0.672    x 4.332 to 320.220
+West   M4     135   0.240 x 0.024    1.151       1.104, 1.152    y 158.796 to 4.572
+=====  =====  ====  ===============  ==========  ==============  ======================
+
+The south edge carries the functional channels from west to east in
+the traversal unit's order. Each bus runs in index order from bit 0,
+followed by its ready and then its valid. The groups are listed below,
+with the x coordinate of the first and last pin centre (run 18).
+
+=========  =========================================  =====  =========  =========
+Channel    Pins, west to east                         Count  First x    Last x
+=========  =========================================  =====  =========  =========
+Fill       fill_data[0] to [159], fill_ready,         162    4.332      110.508
+           fill_valid
+Miss       miss_data[0] to [39], miss_ready,          42     111.180    138.204
+           miss_valid
+Hit        hit_data[0] to [95], hit_ready,            98     138.876    202.812
+           hit_valid
+Result     res_data[0] to [175], res_ready,           178    203.484    320.220
+           res_valid
+=========  =========================================  =====  =========  =========
+
+The west edge carries control, clocks, resets and scan from north to
+south. The AXI4-Lite pins go in alphabetical order of their names, each
+bus in index order from bit 0. The groups are listed below, with the y
+coordinate of the first and last pin centre (run 18).
+
+=========  ===============================================  =====  =========  =========
+Group      Pins, north to south                             Count  First y    Last y
+=========  ===============================================  =====  =========  =========
+AXI4-Lite  s_axi_araddr, arready, arvalid, awaddr,          98     158.796    47.148
+           awready, awvalid, bready, bresp, bvalid,
+           rdata, rready, rresp, rvalid, wdata, wready,
+           wstrb, wvalid
+Clocks     clk, axi_clk                                     2      45.996     44.844
+Resets     rst_n, axi_rst_n                                 2      43.692     42.540
+Scan       scan_en, scan_in[0] to [15], scan_out[0] to      33     41.388     4.572
+           [15]
+=========  ===============================================  =====  =========  =========
+
+The LEF gives the exact shape of every pin.
+
+3. Clocks
+=========
+
+Both clocks come from one source. ``axi_clk`` is ``clk`` divided by two
+at the source, enters on its own port and rises with every second
+rising edge of ``clk``. The constraints declare it as a clock generated
+from the ``clk`` port with no source latency of its own, so every
+crossing is timed as a single-cycle path with the rising edges of the
+two ports taken as coincident. Inside the block a delay chain at the
+``axi_clk`` port brings that tree to the ``clk`` insertion delay at the
+crossing registers. The clock figures are listed below.
+
+=====================  ===========================  ===========================
+Figure                 ``clk``                      ``axi_clk``
+=====================  ===========================  ===========================
+Period, func           709 ps (1.41 GHz) at SS,     1,418 ps
+                       0.63 V, 100 C
+Period, shift          5,000 ps                     5,000 ps, in step with
+                                                    ``clk``
+Duty cycle             50%                          50%
+Uncertainty, setup     21 ps                        21 ps
+Uncertainty, hold      8 ps                         8 ps
+Derates                5% early and late, 10% on    same
+                       the SRAM macros
+=====================  ===========================  ===========================
+
+The uncertainty is the constraints' only allowance for jitter at the
+source, for skew between the two clock ports, and for skew between the
+parent's registers and the block's reference register (section 4).
+
+The insertion delay is the clock arrival at the block's registers,
+counted from the clock port. The parent balances the registers that
+exchange data with the block against it. The project's clock script
+gives the late arrival (5% derate included) at every flip-flop on the
+flow's extracted parasitics, and the figures of run 18 are listed
+below as mean, with the range in brackets.
+
+======  ===========================  ===========================
+Corner  ``clk`` (ps)                 ``axi_clk`` (ps)
+======  ===========================  ===========================
+SS      358.4 (340.9 to 385.4)       394.4 (390.7 to 396.8)
+TT      266.1 (255.7 to 284.6)       289.8 (288.6 to 291.3)
+FF      214.0 (202.8 to 232.9)       228.7 (227.9 to 230.1)
+======  ===========================  ===========================
+
+Sign-off's own mean register arrival, from which the port budgets
+count, is listed below (run 18, whole sign-off run).
+
+======  ============  ================
+Corner  ``clk`` (ps)  ``axi_clk`` (ps)
+======  ============  ================
+SS      329.8         376.7
+TT      246.1         275.8
+FF      198.8         217.2
+======  ============  ================
+
+Sign-off allows a port register to be clocked at most 35.45 ps from
+the mean at SS. Its clock check passed on run 18 with 13.5 ps at the
+worst port register and 44.8 ps of skew over all registers.
+
+4. Port budgets
+===============
+
+A budget is the part of its clock period that the parent may spend
+outside the block. It is set as the maximum input delay on the
+interface's inputs and the maximum output delay on its outputs. It
+counts from the rising edge of the port's clock at the block's
+reference register, the register whose clock arrival stays nearest the
+mean arrival of that clock's registers at every corner (macros and
+clock gates left out), as the constraints state. The parent's
+launching and capturing registers are therefore expected to be clocked
+with the block's mean register arrival. The time left inside the block
+is the period less the budget and the 21 ps setup uncertainty, before
+the skew of the block's own end register against the reference. The
+budgets are listed below.
+
+==================  ==========================  =========  ===========  ===========
+Interface           Ports                       Clock      Budget (ps)  Left in the
+                                                                        block (ps)
+==================  ==========================  =========  ===========  ===========
+Hit                 hit_*                       clk        285          403
+Fill                fill_*                      clk        355          333
+Miss request        miss_*                      clk        320          368
+Result              res_*                       clk        355          333
+AXI4-Lite           s_axi_*                     axi_clk    780          617
+Core reset, scan    rst_n, scan_en, scan_in,    clk        284 (40%)    404
+                    scan_out
+Control reset       axi_rst_n                   axi_clk    568 (40%)    829
+Every port, shift   all                         both       2,000        2,979
+==================  ==========================  =========  ===========  ===========
+
+The minimum input and output delay is 0 ps on every port (section 9).
+Sign-off met setup on every port path with these budgets, with a worst
+slack of +9.0 ps at SS over the whole block (run 18). Another timer
+can choose another reference register, and sign-off read the fill
+port's paths 5 to 7 ps worse than the flow for that reason (run 9).
+
+A weaker driver or a larger load than assumed changes the port
+figures. The drivers and loads assumed at the ports are listed below.
+
+=============  =======================  ==================================
+Item           Value                    Ports
+=============  =======================  ==================================
+Driving cell   BUFx4_ASAP7_75t_L, Y     every input, both modes
+Load           10 fF                    every output
+Load           4 fF                     hit_ready in the functional mode,
+                                        because the traversal unit abuts
+=============  =======================  ==================================
+
+5. Resets
+=========
+
+Each domain has its own active-low reset input, which may be asserted
+and released asynchronously. It is synchronized by two flip-flops in
+its domain and then applied synchronously, because the ASAP7 scan
+flip-flops have no asynchronous reset. R0 is the first rising edge of
+the domain's clock at which the input is sampled low. The two resets
+are listed below (Insulator-MVR interface datasheet, section 6).
+
+==================  ==================================  ==================================
+Item                Core reset                          Control reset
+==================  ==================================  ==================================
+Input               rst_n                               axi_rst_n
+Synchronizer        two flip-flops on ``clk``           two flip-flops on ``axi_clk``
+Takes effect at     R3, a ``clk`` edge                  R2, an ``axi_clk`` edge
+Clears              pipeline, parked hits, lanes,       AXI4-Lite port to idle, transfer
+                    result path, setup slot valid       in progress dropped
+                    bits, error bits, counters, and
+                    the tags in a 256-cycle sweep
+Leaves alone        AXI4-Lite port, whose address and   counters, error bits, functional
+                    write-data readies are held low     channels
+Ready again         hit_ready and fill_ready 259        when the released input has
+                    cycles after the first ``clk``      passed its synchronizer
+                    edge that samples rst_n high
+==================  ==================================  ==================================
+
+A transfer whose handshake completes at or before the edge at which its
+domain's reset takes effect is discarded, and from that edge every
+ready and valid output of the domain is low. The parent sequences the
+resets as follows:
+
+- Both clocks run while either reset is low and through the core's
+  sweep, because both resets act synchronously.
+- rst_n is held low for 6 ``clk`` cycles at least and axi_rst_n for 4
+  ``axi_clk`` cycles at least. These are the shortest pulses that the
+  testbench applies, and shorter ones are untested.
+- Both resets are asserted at power-up.
+- After a core reset, every setup record is written again, once
+  fill_ready is high, before a hit names its slot, because the slot
+  valid bits are cleared.
+- Hits accepted up to the edge at which a core reset takes effect
+  return no result. Fills that answer miss requests sent before the
+  reset may still be delivered, and are accepted after the sweep as
+  ordinary fills.
+- During a core reset, s_axi_awready, s_axi_wready and s_axi_arready
+  fall at the first ``axi_clk`` edge after R1 and stay low until the
+  sweep begins. Responses already owed are completed.
+- scan_en is held at 0 in the functional mode.
+
+6. Scan
+=======
+
+Every flip-flop is a scan flip-flop, in 16 chains. Chain n runs from
+scan_in[n] to scan_out[n], and its last cell drives scan_out[n] through
+a buffer. A chain that passes from ``axi_clk`` to ``clk`` holds a lockup
+latch at the crossing. Each cell passes its bit on from QN, so a chain
+of an odd number of cells inverts. The 63 ``axi_clk`` flip-flops lead
+chains 6 and 11 to 15. The chains traced in run 18's final netlist by
+the project's scan chain check are listed below.
+
+=========  ============  =======  ==============  ==============
+Chains     Length        Lockup   Clocks          scan_out
+           (cells)       latches                  against scan_in
+=========  ============  =======  ==============  ==============
+0 to 5,    1,417 each    none     ``clk``         inverted
+7 to 10
+6,         1,417 each    1 each   ``axi_clk``,    inverted
+11 to 13                          then ``clk``
+14, 15     1,416 each    1 each   ``axi_clk``,    not inverted
+                                  then ``clk``
+All 16     22,670        6
+=========  ============  =======  ==============  ==============
+
+The shift conditions are listed below.
+
+===========================  ==================================================
+Item                         Value
+===========================  ==================================================
+Shift clock                  5 ns (200 MHz) on ``clk`` and ``axi_clk``, in step,
+                             from the tester
+scan_en                      1 while shifting, 0 in capture and in the
+                             functional mode
+scan_en settled              one shift period (5 ns) ahead of the next
+                             clock edge
+Capture                      at the tester's clock, no at-speed capture
+Port budgets                 2,000 ps in and out of 5,000 ps on every port
+===========================  ==================================================
+
+scan_en reaches every scan flip-flop and the test enable of every clock
+gate. Sign-off holds it constant in each mode and never times its
+paths. Only the layout flow's own constraints time them, with a
+multicycle that allows 7 ``clk`` cycles (4,963 ps) or 3 ``axi_clk``
+cycles (4,254 ps) for setup and keeps hold at the launching edge. The
+tester must therefore change scan_en only between shift and capture,
+settled one shift period ahead of the next clock edge. A launch or
+capture at the functional clock with scan_en changing in between is not
+supported.
+
+The scan shift simulation passes through all 16 chains of run 18's
+final netlist (4,114 bits, 0 wrong).
+
+7. Power
+========
+
+The block's supply pins are its M9 straps. VDD and VSS straps alternate
+every 3.2 um, so each rail has a strap every 6.4 um. The straps are
+listed below (run 18).
+
+=====  ======  ==========  ========================================  =================
+Rail   Straps  Width (um)  Centres, x (um)                           Extent, y (um)
+=====  ======  ==========  ========================================  =================
+VDD    50      2.0         5.88 + 6.4 n, n = 0 to 49 (to 319.48)     1.071 to 162.279
+VSS    51      2.0         2.68 + 6.4 n, n = 0 to 50 (to 322.68)     1.071 to 162.279
+=====  ======  ==========  ========================================  =================
+
+The static IR figure assumes that the RT core feeds the block from its
+bumps as listed below (Insulator-MVR specification, section 7).
+
+===========================  ========================  ========================
+Item                         VDD                       VSS
+===========================  ========================  ========================
+Bump pitch along the die     51.2 um                   51.2 um
+First bump centre, x         25.6 um                   51.2 um
+Bumps per row                6                         6
+Rows, y                      31.675, 81.675,           31.675, 81.675,
+                             131.675 um                131.675 um
+Pad                          16 um                     16 um
+Straps under a pad           3                         2
+Points on a strap            3, at -6, 0 and +6 um     3, at -6, 0 and +6 um
+                             from the row              from the row
+Feed points                  162                       108
+===========================  ========================  ========================
+
+Each bump's pad lands on every M9 strap of its rail that lies wholly
+under it, at three points. Another bump pattern needs the IR check
+again with its own feed points, which scripts/ir_sources.py writes from
+the final DEF.
+
+The specification's limit of 2.5% per rail is shared between the
+levels, because their drops add. What the block uses is therefore not
+left for the levels above it. The drop and power figures are listed
+below.
+
+=====================================  ==========  ==========  ========================
+Figure                                 VDD         VSS         Run
+=====================================  ==========  ==========  ========================
+Limit, all levels together             2.5%        2.5%
+Block's drop from the feed points      1.22%       1.54%       18, sign-off ``ir``
+Left for the levels above              1.28%       0.96%       derived from run 18
+Power at TT, sustained workload        178.5 mW                18, sign-off ``power``
+Macros within it                       130.8 mW                18, sign-off ``power``
+=====================================  ==========  ==========  ========================
+
+The macros carry no power data, so the power and IR figures rest on the
+estimates of 5 mW for each data macro and 2 mW for each tag and setup
+macro, besides the 3.8 mW of internal power that each macro's Liberty
+view gives.
+
+8. Routing
+==========
+
+The block's signals use M1 to M7, and M8 and M9 carry only its power
+grid. The LEF abstract obstructs every layer from M1 to M9 over the
+whole outline (views of run 18), so nothing of the parent may route
+over the block on M1 to M7, and M8 and M9 hold the block's straps.
+The layers are listed below.
+
+========  ==================================================  =====================
+Layer     Block's use                                         Parent over the block
+========  ==================================================  =====================
+M1 to M7  signals, power rails on M1 and M2, straps on M5     nothing
+          to M7
+M8        horizontal power straps, 2.0 um every 6.4 um        nothing
+M9        vertical power straps, 2.0 um every 6.4 um, the     bumps only
+          block's supply pins
+========  ==================================================  =====================
+
+The parent reaches the south pins on M5 and the west pins on M4 from
+outside the outline. The clearances at the edges are listed below.
+
+===========================================  ==================================
+Item                                         Value
+===========================================  ==================================
+Core inside the die edge, no cells or rows   1.08 um on every side
+Pin depth from the die edge                  0.240 um
+Pin-free length at each end of an edge       4.0 um
+M9 straps from the north and south edges     1.071 um
+North and east edges                         no signal pins
+===========================================  ==================================
+
+9. Hold and SRAM timing
+=======================
+
+Every port has a minimum input and output delay of 0 ps from the
+reference edge of section 4, with 8 ps of hold uncertainty. The
+parent's input data must not change before that edge. The block's
+output data changes no earlier than that edge plus 8 ps plus the port's
+hold slack. The hold figures are listed below.
+
+=========================================  ==================================  ======
+Figure                                     Value                               Run
+=========================================  ==================================  ======
+Minimum input and output delay             0 ps
+Hold uncertainty                           8 ps
+Worst hold slack at a port, FF             +5.7 ps, s_axi_bready to the        18
+                                           s_axi_bvalid register (sign-off)
+Worst hold slack, any end, func            +4.3 ps at FF, a row macro's write  18
+                                           data from the fill register
+                                           (sign-off)
+=========================================  ==================================  ======
+
+The block keeps less than the 6 ps of hold that was aimed at inside the
+block for flat timing at the parent, which reads hold inside a block
+4 to 6 ps worse. The flow read +7.1 ps at the same end. A parent that
+times the block flat must therefore check hold at the SRAM write data
+again.
+
+The 18 macros are the kit's fakeram views, whose timing model is
+typical only. Every corner, and each of the three Liberty views of the
+block, reads that one model, derated by 10% early and late. The plan
+budgets 330 ps of clock to output at SS against the typical 218 ps.
+Every figure that rests on the SRAM timing, such as the setup of the
+SRAM read paths and the hold of the SRAM write data, is an estimate.
+
+10. Open items and limitations
+==============================
+
+The block is signed off on run 18 (whole sign-off run, SIGNOFF PASS).
+The open items and known limitations are listed below.
+
+===  ================================================  ==============================  ======
+No.  Item                                              Figure                          Run
+===  ================================================  ==============================  ======
+1    The DRC deck judges a sample of windows in each   113 of 561 windows a run,       18
+     run. Two more draws are recorded in the run       0 markers in judged rules
+     record on the sign-off of run 18.
+2    DRC markers in rules that stock blocks break      167,429 markers in 13 rules     18
+     too are not judged.
+3    LVS traces the GDS's metal to the cells' pins;    7 of 7 items passed             18
+     the kit has no LVS deck and no device is
+     extracted.
+4    Antenna rules are not checked, because the kit    not applicable                  18
+     has none.
+5    Hold inside the block keeps less than the 6 ps    +4.3 ps at FF, row macro        18
+     aimed at for flat timing at the parent.           write data
+6    Clock skew over all registers is above the        44.8 ps at SS                   18
+     plan's 30 ps.
+7    The GDS holds no layout of the SRAM macros,       18 macros                       18
+     only their outline and pins.
+8    SRAM timing is typical only, and macro power is   10% derate, 5 or 2 mW a         all
+     estimated (section 9).                            macro
+9    scan_en paths are timed only by the layout        7 ``clk`` or 3 ``axi_clk``      all
+     flow's constraints, not by sign-off.              cycles of setup
+10   Timers differ in the reference register they      within 3.6 ps of sign-off's     18
+     choose, which moves port slack.                   mean at SS
+11   The Liberty views' clock-to-output arcs are at    5% at the parent                18
+     nominal delay and take the parent's derate.
+12   The block is larger than the plan's estimate.     94,889 routed cells against     18
+                                                       about 76,000
+===  ================================================  ==============================  ======
