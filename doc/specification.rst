@@ -478,7 +478,10 @@ cells besides its taps and the fill, 2,775 of them hold buffers.
 ============
 
 The block is flat, so the sign-off command's timing is the flat
-timing; no separate flat-timing script is needed.
+timing; no separate flat-timing script is needed. Routed run 18 is
+signed off: the whole sign-off run in both modes at SS, TT and FF ended
+in SIGNOFF PASS, and the project's own checks passed on it (run record
+on the sign-off of run 18).
 
 11. RTL freeze
 ==============
@@ -487,4 +490,7 @@ The RTL was frozen at commit b50b561, the change of the fill port that
 followed the sign-off run of routed run 9. From then on an RTL change
 needs a reason from a report, a review or a failing test, and its
 commit names that reason. The outline of section 6 is fixed at the
-freeze.
+freeze. Two changes followed: the parked hits decode the fill bank
+before masking it (the four-state reset check failed), and the result
+arbiter selects its head slot slot by slot (synthesis reported an
+out-of-range read, commit ae226a2).
