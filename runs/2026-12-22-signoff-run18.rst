@@ -113,7 +113,17 @@ diagonal sum, are proved harmless by tests/proofs/prove_mutants.py
 (specification, section 8). Every other figure equals the whole run's,
 and the record check found all 16 within their bounds.
 
-4. Not checked
+4. Reproduction
+===============
+
+The CI sequence in a clean checkout with an empty HOME (``.ci/run`` at
+commit cff38d7) rebuilt the flow from the RTL through the ECO stage and
+wrote an ECO DEF byte-identical to run 18's (sha256 27c33a68), and every
+CI step passed. ``make signoff`` as one command from a clean checkout
+was not run; its parts were run on run 18's build (the two sign-off
+runs above and ``make signoff-own``).
+
+5. Not checked
 ==============
 
 The SRAMs have no layout, so DRC and LVS take them as their LEF pins,
