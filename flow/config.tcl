@@ -240,4 +240,3 @@ set fill_cells [concat {*}[lmap flavour {L SL R} {
 
 set cell_gds  [lmap flavour {L SL R} { string cat $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
 set klayout_tech   $platform/KLayout/asap7.lyt
-set klayout_layers $platform/KLayout/asap7.lyp
