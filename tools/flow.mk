@@ -19,6 +19,15 @@ define run_stage
 	exit $$status
 endef
 
+# The same in another folder: folder, name, command
+define run_step
+	@echo "$(2): $(1)/$(2).log"
+	@start=$$(date +%s); \
+	$(3) > $(1)/$(2).log 2>&1; status=$$?; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(1)/$(2).log; \
+	exit $$status
+endef
+
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	$(call run_stage,synth,$(SYNTHESIS) tools/synth.tcl)
 
@@ -29,27 +38,38 @@ $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.inputs
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
 	$(call run_stage,finish,$(LAYOUT) flow/finish.tcl)
 
-# Views: the abstract session first, then one session a mode and a
-# corner.
-VIEWS_DIR := $(BUILD_DIR)/views
+# The hold ECO, on a copy of the finished database
+$(HOLD_DIR)/final.odb: $(HOLD_DIR)/hold.inputs
+	@mkdir -p $(HOLD_DIR)/reports
+	cp $(BUILD_DIR)/final.odb $(HOLD_DIR)/start.odb
+	$(call run_step,$(HOLD_DIR),hold,BUILD_DIR=$(HOLD_DIR) $(LAYOUT) eco/hold.tcl)
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.odb flow/views.tcl constraints/$(DESIGN)_func.sdc
+# Views of the handed-off layout: the abstract session first, then the
+# parasitics, then one session a mode and a corner.
+VIEWS_DIR  := $(HANDOFF_DIR)/views
+VIEWS_STEP  = $(call run_step,$(HANDOFF_DIR),views_$(1),BUILD_DIR=$(HANDOFF_DIR) VIEW=$(2) $(LAYOUT) flow/views.tcl)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/final.odb flow/views.tcl constraints/$(DESIGN)_func.sdc
 	@mkdir -p $(VIEWS_DIR)
-	$(call run_stage,views_abstract,VIEW=abstract $(LAYOUT) flow/views.tcl)
+	$(call VIEWS_STEP,abstract,abstract)
 
-$(addprefix $(VIEWS_DIR)/$(DESIGN),.v _lvs.v .spef _model.sdc): $(VIEWS_DIR)/$(DESIGN).lef
+$(addprefix $(VIEWS_DIR)/$(DESIGN),.v _lvs.v _model.sdc): $(VIEWS_DIR)/$(DESIGN).lef
 
-$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(VIEWS_DIR)/$(DESIGN).lef constraints/$(DESIGN)_func.sdc
-	$(call run_stage,views_func,VIEW=func $(LAYOUT) flow/views.tcl)
+$(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/$(DESIGN).lef flow/extract.tcl
+	$(call run_step,$(HANDOFF_DIR),views_extract,EXTRACT_DEF=$(HANDOFF_DIR)/final.def EXTRACT_SPEF=$@ \
+	    openroad -no_init -exit flow/extract.tcl)
 
-$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/$(DESIGN).lef constraints/$(DESIGN)_shift.sdc
-	$(call run_stage,views_shift,VIEW=shift $(LAYOUT) flow/views.tcl)
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(VIEWS_DIR)/$(DESIGN).spef constraints/$(DESIGN)_func.sdc
+	$(call VIEWS_STEP,func,func)
 
-$(VIEWS_DIR)/$(DESIGN)_SS.lib: $(VIEWS_DIR)/$(DESIGN).lef
-	$(call run_stage,views_slow,VIEW=slow $(LAYOUT) flow/views.tcl)
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/$(DESIGN).spef constraints/$(DESIGN)_shift.sdc
+	$(call VIEWS_STEP,shift,shift)
 
-$(VIEWS_DIR)/$(DESIGN)_TT.lib: $(VIEWS_DIR)/$(DESIGN).lef
-	$(call run_stage,views_typical,VIEW=typical $(LAYOUT) flow/views.tcl)
+$(VIEWS_DIR)/$(DESIGN)_SS.lib: $(VIEWS_DIR)/$(DESIGN).spef
+	$(call VIEWS_STEP,slow,slow)
 
-$(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESIGN).lef
-	$(call run_stage,views_fast,VIEW=fast $(LAYOUT) flow/views.tcl)
+$(VIEWS_DIR)/$(DESIGN)_TT.lib: $(VIEWS_DIR)/$(DESIGN).spef
+	$(call VIEWS_STEP,typical,typical)
+
+$(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESIGN).spef
+	$(call VIEWS_STEP,fast,fast)
