@@ -9,13 +9,19 @@ DESIGN    := mvr
 BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
+# The hold ECO works on a copy of the finished database in a folder of
+# its own, so that the finished block stays as the flow left it. Its
+# layout is the one handed off, and the views are written from it.
+HOLD_DIR    ?= build/$(DESIGN)_hold
+HANDOFF_DIR ?= $(HOLD_DIR)
+
 export LANES THREADS BUILD_DIR RTL_FILES
 
 STAGES := synth floorplan pins pdn slices scan gplace stitch place cts route eco finish
 
 .PHONY: all $(STAGES) views check clean FORCE
 .DELETE_ON_ERROR:
-all: finish
+all: hold
 
 # ----------------------------------------------------------------------
 # Stage inputs
@@ -77,25 +83,42 @@ finish:    $(BUILD_DIR)/final.gds $(BUILD_DIR)/layout.png
 # Layout and picture
 # ----------------------------------------------------------------------
 
-# The GDS is merged and drawn with KLayout from the final DEF. The kit's
-# files are named by the flow's settings.
+# The GDS is merged and drawn with KLayout from a final DEF, the finish
+# stage's or the ECO's. The kit's files are named by the flow's settings.
 flow_setting = $(shell echo 'source flow/config.tcl; puts [concat $(1)]' | tclsh)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
+%/final.gds: %/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py \
 	    -rd tech=$(call flow_setting,$$klayout_tech) \
 	    -rd lefs="$(call flow_setting,$$tech_lef $$cell_lefs $$macro_lefs)" \
 	    -rd cells="$(call flow_setting,$$cell_gds)" \
-	    -rd design=$(BUILD_DIR)/final.def -rd top=$(DESIGN) -rd out=$@ \
-	    > $(BUILD_DIR)/stream.log 2>&1 || { tail $(BUILD_DIR)/stream.log; exit 1; }
+	    -rd design=$*/final.def -rd top=$(DESIGN) -rd out=$@ \
+	    > $*/stream.log 2>&1 || { tail $*/stream.log; exit 1; }
 
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/picture.py
+%/layout.png: %/final.odb flow/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py \
 	    -rd lefs="$(call flow_setting,$$tech_lef $$cell_lefs $$macro_lefs)" \
 	    -rd slices="$(call flow_setting,$$lane_instance $$slice_registers)" \
 	    -rd region="$(call flow_setting,$$core_margin $$lane_west_space $$lane_south_space $$lane_north_space)" \
-	    -rd design=$(BUILD_DIR)/final.def -rd width=800 -rd out=$@ \
-	    > $(BUILD_DIR)/picture.log 2>&1 || { tail $(BUILD_DIR)/picture.log; exit 1; }
+	    -rd design=$*/final.def -rd width=800 -rd out=$@ \
+	    > $*/picture.log 2>&1 || { tail $*/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Hold ECO, release 1.1
+# ----------------------------------------------------------------------
+
+hold_inputs := eco/hold.tcl flow/extract.tcl $(FLOW_TIMED) $(BUILD_DIR)/final.odb
+
+.PHONY: hold
+
+$(HOLD_DIR)/hold.inputs: FORCE $(BUILD_DIR)/final.odb
+	@mkdir -p $(HOLD_DIR)/reports
+	@{ echo "tools $(TOOL_VERSIONS)"; sha256sum $(hold_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HOLD_DIR)/final.def $(HOLD_DIR)/final.v $(HOLD_DIR)/final.spef: $(HOLD_DIR)/final.odb
+
+hold: $(HOLD_DIR)/final.gds $(HOLD_DIR)/layout.png
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -103,15 +126,15 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/picture.py
 
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
-VIEWS := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v _lvs.v .spef \
+VIEWS := $(addprefix $(HANDOFF_DIR)/views/$(DESIGN),.gds .lef .v _lvs.v .spef \
     $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 
 .PHONY: views-check
 
 views: $(VIEWS)
 
-# The filled and merged GDS of the finish stage is delivered as it is.
-$(BUILD_DIR)/views/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+# The filled and merged GDS is delivered as it is.
+$(HANDOFF_DIR)/views/$(DESIGN).gds: $(HANDOFF_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -119,8 +142,8 @@ $(BUILD_DIR)/views/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 # checks/views and reused while the netlist, parasitics and constraints
 # stay the same.
 views-check: $(VIEWS)
-	python3 scripts/check_views.py --views $(BUILD_DIR)/views --def $(BUILD_DIR)/final.def \
-	    --work $(BUILD_DIR)/checks/views --threads $(THREADS)
+	python3 scripts/check_views.py --views $(HANDOFF_DIR)/views --def $(HANDOFF_DIR)/final.def \
+	    --work $(HANDOFF_DIR)/checks/views --threads $(THREADS)
 
 # ----------------------------------------------------------------------
 # Checks
@@ -130,4 +153,4 @@ check: $(BUILD_DIR)/place.odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(HOLD_DIR)

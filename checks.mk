@@ -3,7 +3,8 @@
 # Layout netlist, Vt share and clock tree checks
 # ----------------------------------------------------------------------
 
-CHECKS_DIR ?= $(BUILD_DIR)/checks
+LAYOUT_DIR ?= $(BUILD_DIR)
+CHECKS_DIR ?= $(LAYOUT_DIR)/checks
 VT_INPUT   ?= $(BUILD_DIR)/place.def
 CLOCK_DEF  ?= $(BUILD_DIR)/cts.def
 CLOCK_SPEF ?=
@@ -11,9 +12,9 @@ CLOCK_SPEF ?=
 .PHONY: vt-check clock-report
 
 # Netlist of a layout stage, written from its DEF
-$(CHECKS_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_netlist.tcl
+$(CHECKS_DIR)/%.v: $(LAYOUT_DIR)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(CHECKS_DIR)
-	@NETLIST_DEF=$(BUILD_DIR)/$*.def NETLIST_OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl \
+	@NETLIST_DEF=$(LAYOUT_DIR)/$*.def NETLIST_OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl \
 	    > $(CHECKS_DIR)/$*_netlist.log 2>&1 || \
 	    { echo "write_netlist: FAIL, see $(CHECKS_DIR)/$*_netlist.log"; rm -f $@; exit 1; }
 	@grep '^write_netlist:' $(CHECKS_DIR)/$*_netlist.log

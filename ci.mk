@@ -8,7 +8,7 @@ CI_THREADS   := 4
 CI_CORES     := 8
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-front ci-back ci-model ci-function ci-flow ci-early ci-slack ci-route
+.PHONY: ci ci-front ci-back ci-model ci-function ci-flow ci-early ci-slack ci-route ci-hold
 
 # The function checks and the flow share no files, so they run side by
 # side: sign-off on 8 cores and the flow on 4 threads. Each side's output
@@ -27,6 +27,7 @@ ci-back:
 	$(MAKE) check
 	$(MAKE) ci-slack
 	$(MAKE) ci-route
+	$(MAKE) ci-hold THREADS=$(CI_THREADS)
 	$(MAKE) vt-check VT_INPUT=$(BUILD_DIR)/eco.def
 	$(MAKE) scan-sim THREADS=$(CI_THREADS) EQ_NETLIST=$(BUILD_DIR)/checks/eco.v
 	$(MAKE) equiv-synth
@@ -59,6 +60,11 @@ ci-route:
 	    python3 scripts/check_route.py eco $(BUILD_DIR)/eco.log; \
 	fi
 
+# The hold ECO on the finished database, without its GDS and picture.
+# The ECO fails by itself where an end stays under its margin.
+ci-hold: $(HOLD_DIR)/final.odb
+	python3 scripts/check_route.py hold $(HOLD_DIR)/hold.log
+
 # Constraints and taps on the placed layout
 ci-early:
 	signoff run signoff/mvr.toml --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/ci-early
@@ -67,22 +73,31 @@ ci-early:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The whole sign-off of the routed block, then the project's own checks
-# on the final layout, on four cores as the recorded runs were made.
-.PHONY: signoff signoff-own
+# The whole sign-off of the handed-off layout, the hold ECO's, then the
+# project's own checks on it, on four cores as the recorded runs were
+# made. SIGNOFF_FLAGS=--record or --release is passed on.
+.PHONY: signoff signoff-own signoff-1.0
 
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
+HANDOFF_SPEF  ?= $(HANDOFF_DIR)/final.spef
+HANDOFF_CHECKS = LAYOUT_DIR=$(HANDOFF_DIR) CHECKS_DIR=$(HANDOFF_DIR)/checks
 
-signoff: finish
-	signoff run signoff/mvr.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr
+signoff: hold
+	signoff run signoff/mvr_hold.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr_hold $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
+
+# Release 1.0: run 18 as the finish stage left it
+signoff-1.0: finish
+	signoff run signoff/mvr.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-own HANDOFF_DIR=$(BUILD_DIR) HANDOFF_SPEF=$(BUILD_DIR)/eco.spef
 
 signoff-own:
 	$(MAKE) xcheck
-	$(MAKE) vt-check VT_INPUT=$(BUILD_DIR)/final.def
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD_DIR)/final.def CLOCK_SPEF=$(BUILD_DIR)/eco.spef
-	$(MAKE) scan-sim EQ_NETLIST=$(BUILD_DIR)/checks/final.v
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD_DIR)/checks/final.v
-	$(MAKE) equiv-route EQ_NETLIST=$(BUILD_DIR)/checks/final.v
+	$(MAKE) vt-check VT_INPUT=$(HANDOFF_DIR)/final.def $(HANDOFF_CHECKS)
+	$(MAKE) clock-report CLOCK_DEF=$(HANDOFF_DIR)/final.def CLOCK_SPEF=$(HANDOFF_SPEF) $(HANDOFF_CHECKS)
+	$(MAKE) scan-sim EQ_NETLIST=$(HANDOFF_DIR)/checks/final.v $(HANDOFF_CHECKS)
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(HANDOFF_DIR)/checks/final.v $(HANDOFF_CHECKS)
+	$(MAKE) equiv-route EQ_NETLIST=$(HANDOFF_DIR)/checks/final.v $(HANDOFF_CHECKS)
 	$(MAKE) check
 	$(MAKE) views-check

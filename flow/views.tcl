@@ -34,11 +34,6 @@ if {$view eq "abstract"} {
     write_verilog -remove_cells [concat $tap_cell $fill_cells] $views/$design.v
     write_verilog -include_pwr_gnd $views/${design}_lvs.v
 
-    # The kit has one set of extraction rules, so one SPEF serves every
-    # corner.
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $views/$design.spef
-
     # The timing models are written from the functional constraints less
     # the driving cells, so that no driving cell of the clock ports can
     # enter their arcs. At the top the clock tree drives those ports.

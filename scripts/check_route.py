@@ -31,7 +31,7 @@ def figure(name):
 
 setup = figure("setup_wns_slow")
 hold = min(figure("hold_wns_slow"), figure("hold_wns_fast"))
-found = re.findall(rf"^{stage}: (\d+) violations after detailed routing\s*$", text, re.M)
+found = re.findall(rf"^{stage}: (\d+) violations after detailed routing\b.*$", text, re.M)
 if not found:
     sys.exit(f"check_route: no router violation count in {log}")
 violations = int(found[-1])
