@@ -45,7 +45,8 @@ $(HOLD_DIR)/final.odb: $(HOLD_DIR)/hold.inputs
 	$(call run_step,$(HOLD_DIR),hold,BUILD_DIR=$(HOLD_DIR) $(LAYOUT) eco/hold.tcl)
 
 # Views of the handed-off layout: the abstract session first, then the
-# parasitics, then one session a mode and a corner.
+# parasitics, the reference registers of all corners together, and one
+# session a mode and a corner.
 VIEWS_DIR  := $(HANDOFF_DIR)/views
 VIEWS_STEP  = $(call run_step,$(HANDOFF_DIR),views_$(1),BUILD_DIR=$(HANDOFF_DIR) VIEW=$(2) $(LAYOUT) flow/views.tcl)
 
@@ -59,10 +60,13 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/$(DESIGN).lef flow/extract.tcl
 	$(call run_step,$(HANDOFF_DIR),views_extract,EXTRACT_DEF=$(HANDOFF_DIR)/final.def EXTRACT_SPEF=$@ \
 	    openroad -no_init -exit flow/extract.tcl)
 
-$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(VIEWS_DIR)/$(DESIGN).spef constraints/$(DESIGN)_func.sdc
+$(VIEWS_DIR)/references.tsv: $(VIEWS_DIR)/$(DESIGN).spef constraints/$(DESIGN)_func.sdc
+	$(call VIEWS_STEP,reference,reference)
+
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(VIEWS_DIR)/references.tsv constraints/$(DESIGN)_func.sdc
 	$(call VIEWS_STEP,func,func)
 
-$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/$(DESIGN).spef constraints/$(DESIGN)_shift.sdc
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/references.tsv constraints/$(DESIGN)_shift.sdc
 	$(call VIEWS_STEP,shift,shift)
 
 $(VIEWS_DIR)/$(DESIGN)_SS.lib: $(VIEWS_DIR)/$(DESIGN).spef
