@@ -7,15 +7,16 @@ source flow/common.tcl
 set views $build_dir/views
 file mkdir $views
 
-# VIEW is abstract for the LEF, netlists and parasitics, a mode (func,
-# shift) for its delivered constraints, or a corner for its Liberty. Each
+# VIEW is abstract for the LEF and netlists, reference for the port
+# delays' reference registers, a mode (func, shift) for its delivered
+# constraints, or a corner for its Liberty. Each
 # corner's Liberty is written in a session of its own, because with the
 # slow and fast corners loaded the fast view took the slow corner's
 # minimum period (700 ps for 477 ps in run 18).
 set modes [dict create func $sdc_func shift $sdc_shift]
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "abstract"}]
-if {$view ne "abstract" && ![dict exists $modes $view] && ![dict exists $corner_libs $view]} {
-    error "views: VIEW is $view, not abstract, [join [dict keys $modes] {, }] or [join [dict keys $corner_libs] {, }]"
+if {$view ni {abstract reference} && ![dict exists $modes $view] && ![dict exists $corner_libs $view]} {
+    error "views: VIEW is $view, not abstract, reference, [join [dict keys $modes] {, }] or [join [dict keys $corner_libs] {, }]"
 }
 
 # ----------------------------------------------------------------------
@@ -52,6 +53,46 @@ if {$view eq "abstract"} {
 }
 
 # ----------------------------------------------------------------------
+# Reference registers
+# ----------------------------------------------------------------------
+
+# One delivered SDC serves every corner, while sign-off, one corner at a
+# time, counts port delays from the register nearest that corner's mean
+# arrival. Chosen at SS alone, the axi_clk register lay 2.2 ps from the
+# mean at FF on run 19. This session loads all three corners, so that the
+# helper chooses each clock's register nearest the mean at all of them,
+# and the mode sessions name that register. Their own session can't load
+# the three, because write_sdc would then name the slow corner's library
+# in every driving cell.
+if {$view eq "reference"} {
+    source flow/corners.tcl
+    set corners [dict keys $corner_libs]
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/final.odb
+    read_spef $views/$design.spef
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    set_propagated_clock [all_clocks]
+
+    set file [open $views/references.tsv w]
+    foreach clock {clk axi_clk} {
+        set pin [get_full_name [lindex [at_mean_arrival $clock] 3]]
+        set offsets [lmap corner $corners {
+            format %.1f [expr {[clock_arrival $pin $clock $corner] - [mean_clock_arrival $clock $corner]}]
+        }]
+        puts $file [join [list $clock $pin {*}$offsets] \t]
+        puts "views: $clock reference $pin, [join $offsets /] ps from the mean at [join [lmap corner $corners { dict get $corner_tags $corner }] /]"
+    }
+    close $file
+    exit
+}
+
+# ----------------------------------------------------------------------
 # Timed sessions
 # ----------------------------------------------------------------------
 
@@ -84,11 +125,12 @@ set_propagated_clock [all_clocks]
 # write_sdc gives every port delay against its clock and the reference
 # register that the helper chose, so the file no longer needs the helper.
 if {[dict exists $modes $view]} {
-    set reference {}
-    foreach clock {clk axi_clk} {
-        set pin [get_full_name [lindex [at_mean_arrival $clock] 3]]
-        lappend reference [format "%-8s %s, mean register arrival %.1f ps at SS" $clock $pin [mean_clock_arrival $clock]]
+    set file [open $views/references.tsv]
+    set chosen {}
+    foreach line [split [string trim [read $file]] \n] {
+        dict set chosen [lindex [split $line \t] 0] [lindex [split $line \t] 1]
     }
+    close $file
 
     set written $views/${design}_$view.sdc.new
     write_sdc -digits 4 $written
@@ -97,11 +139,19 @@ if {[dict exists $modes $view]} {
     close $source
     file delete $written
 
+    set reference {}
+    foreach clock {clk axi_clk} {
+        set pin [get_full_name [lindex [at_mean_arrival $clock] 3]]
+        set text [string map [list "{$pin}" "{[dict get $chosen $clock]}"] $text]
+        lappend reference [format "%-8s %s, mean register arrival %.1f ps at SS" $clock \
+            [dict get $chosen $clock] [mean_clock_arrival $clock]]
+    }
+
     set delivered [open $views/${design}_$view.sdc w]
     puts $delivered "# [file tail $constraints] as the timer holds it on the final layout, ps and fF"
     puts $delivered "# Written by flow/views.tcl"
     puts $delivered "# Port delays count from the clock arrival at the register nearest the"
-    puts $delivered "# mean register arrival at the slow corner, named by -reference_pin"
+    puts $delivered "# mean register arrival at SS, TT and FF together, named by -reference_pin"
     foreach line $reference {
         puts $delivered "#   $line"
     }
