@@ -33,9 +33,9 @@ Hold WNS, func, worst corner    +4.3 ps at FF (sign-off)        18
 1. Views
 ========
 
-``make views`` writes the hand-off views of the final layout to
-$(BUILD_DIR)/views/, by default build/mvr/views/. They are listed
-below.
+``make views`` writes the hand-off views of the layout at hand-off to
+$(HANDOFF_DIR)/views/, by default build/mvr_hold/views/, the folder of
+the hold ECO. They are listed below.
 
 ==============  ==============================================  ===================
 File            Content                                         Corner or mode
@@ -50,7 +50,8 @@ mvr_TT.lib      timing model                                    TT, func
 mvr_FF.lib      timing model                                    FF, func
 mvr.v           final netlist without physical-only cells       all
 mvr_lvs.v       final netlist with physical-only cells          LVS
-mvr.spef        parasitics of the final layout                  every corner
+mvr.spef        parasitics of the final layout, with via        every corner
+                resistances
 mvr_func.sdc    constraints of the functional mode              func
 mvr_shift.sdc   constraints of scan shift                       shift
 ==============  ==============================================  ===================
@@ -59,12 +60,17 @@ The timing models are written from the functional constraints without
 their driving cells, on the parasitics of mvr.spef. They do not model
 the shift mode, which the parent times with mvr.v, mvr.spef and
 mvr_shift.sdc. The kit has one set of extraction rules, so one SPEF
-serves every corner. The SRAM macros have no layout in the kit, and the
+serves every corner. It is extracted as sign-off extracts the layout,
+by the open extractor with the kit's via resistances. Release 1.0's
+SPEF came from the layout tool's extractor, which leaves those out and
+read hold at FF up to 4.4 ps better (run record on the hold ECO). The SRAM macros have no layout in the kit, and the
 GDS holds only their outline and pins (section 10).
 
 The SDC files stand alone. Each port delay is written against its
 clock with the block's reference register as ``-reference_pin``
-(section 4), which keeps the budget of the source constraints. The
+(section 4), which keeps the budget of the source constraints. One
+register serves SS, TT and FF, the one nearest the mean register
+arrival at all three together. The
 Liberty views' setup and hold arcs include the block's 5% derates, but
 their clock-to-output arcs are at nominal delay, so the parent applies
 its own derate to them as to any cell (run record on the hand-off
@@ -438,18 +444,19 @@ Figure                                     Value                               R
 =========================================  ==================================  ======
 Minimum input and output delay             0 ps
 Hold uncertainty                           8 ps
-Worst hold slack at a port, FF             +5.7 ps, s_axi_bready to the        18
-                                           s_axi_bvalid register (sign-off)
-Worst hold slack, any end, func            +4.3 ps at FF, a row macro's write  18
-                                           data from the fill register
-                                           (sign-off)
+Worst hold, FF, both modes                 +6.75 ps, a lane's ring register    19
+Worst hold, TT / SS                        +9.02 / +12.63 ps                   19
+Worst hold, SRAM write data / address, FF  +7.52 / +8.97 ps                    19
+Ends under 8 ps at FF, each mode           63 (3 SRAM write data, 7 scan,      19
+                                           53 functional)
 =========================================  ==================================  ======
 
-The block keeps less than the 6 ps of hold that was aimed at inside the
-block for flat timing at the parent, which reads hold inside a block
-4 to 6 ps worse. The flow read +7.1 ps at the same end. A parent that
-times the block flat must therefore check hold at the SRAM write data
-again.
+A parent that times the block flat reads hold inside a block 4 to 6 ps
+worse than the block alone. Release 1.1 therefore keeps at least 6 ps of
+hold at every end of the block in sign-off, in both modes and at every
+corner. Release 1.0 kept +4.3 ps at a row macro's write data, and its
+SPEF left out the via resistances, which read that end 2.5 ps better
+(run record on the hold ECO).
 
 The 18 macros are the kit's fakeram views, whose timing model is
 typical only. Every corner, and each of the three Liberty views of the
@@ -461,7 +468,9 @@ SRAM read paths and the hold of the SRAM write data, is an estimate.
 10. Open items and limitations
 ==============================
 
-The block is signed off on run 18 (whole sign-off run, SIGNOFF PASS).
+The block is signed off on run 19, the hold ECO on run 18 (whole
+sign-off run and release run, SIGNOFF PASS). Figures marked 18 are
+unchanged by the ECO but for those in section 9.
 The open items and known limitations are listed below.
 
 ===  ================================================  ==============================  ======
@@ -477,8 +486,8 @@ No.  Item                                              Figure                   
      extracted.
 4    Antenna rules are not checked, because the kit    not applicable                  18
      has none.
-5    Hold inside the block keeps less than the 6 ps    +4.3 ps at FF, row macro        18
-     aimed at for flat timing at the parent.           write data
+5    Hold keeps 6 ps for flat timing at the parent;    +6.75 ps at FF; 63 ends under   19
+     ends near it are listed in section 9.             8 ps in each mode
 6    Clock skew over all registers is above the        44.8 ps at SS                   18
      plan's 30 ps.
 7    The GDS holds no layout of the SRAM macros,       18 macros                       18

@@ -3,17 +3,87 @@
 .. Release notes of the hand-off block
 .. ----------------------------------------------------------------------
 
-==========================
-Insulator-MVR release 1.0
-==========================
+=======================
+Insulator-MVR releases
+=======================
 
-Release 1.0 hands the Insulator-MVR block to the RT core's integration
+Each release hands the Insulator-MVR block to the RT core's integration
 as one flat ASAP7 block at 1.41 GHz, with 18 SRAM macros and three
-reconstruction lanes. The layout is routed run 18 of the run table in
-runs/.
+reconstruction lanes. A release is named by the commits that define it.
+The repository holds no tags.
 
-1. Content
-==========
+1. Release 1.1
+==============
+
+Release 1.1 is run 19 of the run table, a hold ECO on release 1.0's
+run 18, for the RT core's flat timing. It gives every end at least 6 ps
+of hold in sign-off, in both modes and at every corner, where run 18
+kept +4.3 ps at FF (run record on the hold ECO). Logic, placement,
+clock tree and pins are those of run 18.
+
+1.1 Content
+-----------
+
+The release is defined by the commits below.
+
+======================  ==========  ==============================================
+Item                    Commit      Note
+======================  ==========  ==============================================
+RTL, testbench          ae226a2,    unchanged since release 1.0, equal to the
+                        0ce3e51     released copies
+Run 18                  601a0b5     rebuilt byte for byte by ``make finish``
+Hold ECO (run 19)       eb6bb63     ``make hold``, eco/hold.tcl
+Views                   280f634     ``make views``, reference registers chosen
+                                    at all three corners
+Sign-off record         d649b1d     runs/signoff.csv, rows ``mvr_hold``
+Release notes           this one    the commit that adds release 1.1 here
+======================  ==========  ==============================================
+
+``make hold`` copies run 18's final database to build/mvr_hold and runs
+the ECO there. ``make views`` builds the hand-off views from the ECO's
+layout into build/mvr_hold/views, and ``make views-check`` checks them.
+The SPEF of the views now comes from the open extractor with the kit's
+via resistances, the extraction that sign-off makes, where release 1.0
+shipped the layout tool's, which leaves them out (integration notes,
+section 1).
+
+1.2 Sign-off
+------------
+
+The whole run with ``--record`` was ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of 280f634 with an empty
+build folder: it rebuilt run 18 (ECO DEF 27c33a68, final DEF c75c594b)
+and the ECO (final DEF c445f607) and ended in SIGNOFF PASS with 29
+checks passed, then the own checks and the views check passed (72
+minutes). It wrote the ``mvr_hold`` rows of runs/signoff.csv, committed
+as d649b1d.
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of d649b1d with an empty build folder, the last step of the
+release. It rebuilt the same DEFs, ran ``signoff run
+signoff/mvr_hold.toml -j 4 --release`` (signoff 1.6d), which ended in
+``SIGNOFF PASS mvr_hold: 30 passed; not applicable: antenna, rebuilt,
+levels, faults`` with record 16 of 16, and the own checks and the views
+check passed; make exited 0 after 79 minutes. Its figures equal the
+README's: hold +6.75 ps at FF in both modes (+9.02 TT, +12.63 SS),
+setup +8.95 ps at SS, frozen 17 cells added, 0 moved, 31 nets
+rerouted. Commits after d649b1d change documents only.
+
+1.3 Open items
+--------------
+
+The release has no open sign-off item, and signoff/pending is empty.
+The limitations of release 1.0 below stand, but for hold, and the
+integration notes list them (section 10).
+
+
+2. Release 1.0
+==============
+
+Release 1.0 is routed run 18 of the run table in runs/.
+
+2.1 Content
+-----------
 
 The release is defined by the commits below.
 
@@ -24,18 +94,20 @@ RTL                     ae226a2     frozen at b50b561, two changes since, each
                                     with its reason
 Layout (run 18)         f5e6f22     ``make finish`` from a clean build
 Testbench and checks    0ce3e51     judged by the release run of sign-off
-Release notes           v1.0        tag on the commit that adds this file
+Release notes           75cb5c3     the commit that adds this file
 ======================  ==========  ==============================================
 
-``make views`` builds the hand-off views from the final database into
-build/mvr/views, and ``make views-check`` checks them. The views are
-listed in the integration notes (Insulator-MVR integration notes,
-section 1): the filled and merged GDS, the LEF abstract, Liberty at SS,
-TT and FF, the netlists for timing and for LVS, the SPEF and the
-stand-alone SDC of both modes.
+The hand-off views were built from run 18's final database into
+build/mvr/views with ``make views`` and checked with ``make
+views-check``. From release 1.1 on, ``make views HANDOFF_DIR=build/mvr``
+builds them, with the SPEF of the open extractor. The views are listed
+in the integration notes (Insulator-MVR integration notes, section 1):
+the filled and merged GDS, the LEF abstract, Liberty at SS, TT and FF,
+the netlists for timing and for LVS, the SPEF and the stand-alone SDC of
+both modes.
 
-2. Sign-off
-===========
+2.2 Sign-off
+------------
 
 Two whole runs of the sign-off command judged run 18, both in the
 functional and scan shift modes at SS, TT and FF (run record on the
@@ -69,8 +141,8 @@ netlist, the Vt share, the clock report at SS, TT and FF, the scan
 shift simulation through all 16 chains, the equivalence proof of the
 routed netlist, the floorplan check and the views check.
 
-3. Open items
-=============
+2.3 Open items
+--------------
 
 The release has no open sign-off item, and signoff/pending is empty.
 The known limitations are listed in the integration notes (section 10),
@@ -80,7 +152,7 @@ among them:
 - the SRAM views are typical only and the macros' power is estimated,
   so the timing, power and IR figures that rest on them are estimates;
 - hold at FF keeps +4.3 ps in sign-off, under the 6 ps aimed at for the
-  parent's flat timing;
+  parent's flat timing, which release 1.1 mends;
 - clock skew at SS is 44.8 ps against the plan's 30 ps, with 2,775 hold
   buffers;
 - the block holds 94,889 cells against the plan's estimate of about

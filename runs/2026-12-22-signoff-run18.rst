@@ -120,8 +120,9 @@ The CI sequence in a clean checkout with an empty HOME (``.ci/run`` at
 commit cff38d7) rebuilt the flow from the RTL through the ECO stage and
 wrote an ECO DEF byte-identical to run 18's (sha256 27c33a68), and every
 CI step passed. ``make signoff`` as one command from a clean checkout
-was not run; its parts were run on run 18's build (the two sign-off
-runs above and ``make signoff-own``).
+was not run for release 1.0; its parts were run on run 18's build (the
+two sign-off runs above and ``make signoff-own``). Release 1.1's notes
+record such a run, which rebuilt run 18 byte for byte before its ECO.
 
 5. Not checked
 ==============

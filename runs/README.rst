@@ -47,6 +47,7 @@ Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SL
 16   2026-12-21  finish  +10.1     0       +7.5       0 (112%)  0    102,263  19.0%  66.7%
 17   2026-12-21  finish  +12.9     0       +7.6       n/a       0    100,347  17.2%  66.2%
 18   2026-12-22  finish  +10.7     0       +7.1       0 (107%)  0    94,889   19.4%  65.4%
+19   2026-12-22  hold    +11.2     0       +6.8       n/a       0    94,906   19.3%  65.4%
 ===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
 
 2. Runs
@@ -120,55 +121,77 @@ The runs are described below, with what changed from the one before.
 18. Scan links follow the clock tree, hold repair takes the kit's delay
     cells and pads only ends under its margin, and each chain's end is
     found by its port (run record on hold repair): 2,775 hold buffers.
-    This is the layout at hand-off (section 3).
+    This was the layout at hand-off of release 1.0.
+19. Hold ECO on run 18's finished database (run record on the hold
+    ECO): 17 hold cells on the 13 ends under 6.6 ps, 31 nets routed
+    again, no cell moved. Its figures are timed on the open extractor's
+    SPEF with the kit's via resistances, which sign-off also makes, where
+    runs 1 to 18 used the layout tool's extraction. This is the layout
+    at hand-off of release 1.1 (section 3).
 
 3. Sign-off
 ===========
 
 Excerpts of sign-off's reports on earlier layouts are kept in the run
-records on the sign-off of routed layouts (runs 7 and 9) and on the
-whole runs of runs 14 to 16 in the history of this file. Figures that
-rest on the SRAMs' timing views are estimates, because those views are
-typical only. The picture runs/layout.png shows run 18, drawn by ``make
-finish``.
+records on the sign-off of routed layouts (runs 7 and 9), on the whole
+runs of runs 14 to 16 in the history of this file, and on the sign-off
+of run 18 (release 1.0). Figures that rest on the SRAMs' timing views
+are estimates, because those views are typical only. The picture
+runs/layout.png shows run 19, drawn by ``make hold``.
 
-The whole sign-off run (``signoff run signoff/mvr.toml -j 4
---record``) was made on run 18 at commit f5e6f22, in both modes at SS,
-TT and FF, and wrote runs/signoff.csv. It ended in SIGNOFF PASS:
+Run 19 is judged by its own configuration, signoff/mvr_hold.toml. The
+whole run with ``--record`` was ``make signoff SIGNOFF_FLAGS=--record``
+in a clean clone of commit 280f634, in both modes at SS, TT and FF
+(signoff 1.6d). It wrote the ``mvr_hold`` rows of runs/signoff.csv and
+ended in SIGNOFF PASS:
 
 ::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 115 s
-    PASS  size         2 of 2 items passed, 122 s
-    PASS  structure    7 of 7 items passed, 154 s
-    PASS  crossings    3 of 3 items passed, 819 s
-    PASS  lvs          7 of 7 items passed, 2158 s
-    PASS  rtl          6 of 6 items passed, 2254 s
-    PASS  placement    4 of 4 items passed, 2266 s
-    PASS  bench        14 of 14 items passed, 2377 s
-    PASS  grid         7 of 7 items passed, 2562 s
-    PASS  coverage     4 of 4 items passed, 3221 s
-    PASS  equiv        6 of 6 items passed, 4264 s
-    PASS  electrical   13 of 13 items passed, 4894 s
-    PASS  parasitics   3 of 3 items passed, 4903 s
-    PASS  corners      11 of 11 items passed, 4917 s
-    PASS  slack        36 of 36 items passed, 4918 s
-    PASS  power        4 of 4 items passed, 5061 s
-    PASS  macros       15 of 15 items passed, 5137 s
-    PASS  ir           2 of 2 items passed, 6368 s
-    PASS  gatesim      20 of 20 items passed, 6496 s
-    PASS  routing      6 of 6 items passed, 7949 s
-    PASS  drc          3 of 3 items passed, 9105 s
-            note: the deck ran on 113 of the die's 561 windows; --seed draws others
-            note: 167429 markers lie in 13 rules that stock blocks break too, and are not judged
-    PASS  exceptions   3 of 3 items passed, 9289 s
-    PASS  constrained  19 of 19 items passed, 9291 s
-    PASS  clocks       16 of 16 items passed, 9291 s
-    PASS  sdc          21 of 21 items passed, 9292 s
-    PASS  mutants      2 of 2 items passed, 9604 s
-    PASS  goals        4 of 4 items passed, 0 s
-    SIGNOFF PASS mvr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    7 of 7 items passed, 51 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    3 of 3 items passed, 123 s
+    PASS  design       14 of 14 items passed, 145 s
+    PASS  frozen       6 of 6 items passed, 224 s
+    PASS  equiv        6 of 6 items passed, 312 s
+    PASS  lvs          7 of 7 items passed, 523 s
+    PASS  placement    4 of 4 items passed, 525 s
+    PASS  rtl          6 of 6 items passed, 739 s
+    PASS  grid         7 of 7 items passed, 810 s
+    PASS  parasitics   3 of 3 items passed, 1489 s
+    PASS  electrical   13 of 13 items passed, 1489 s
+    PASS  slack        36 of 36 items passed, 1491 s
+    PASS  corners      11 of 11 items passed, 1491 s
+    PASS  power        4 of 4 items passed, 1664 s
+    PASS  coverage     4 of 4 items passed, 1670 s
+    PASS  bench        14 of 14 items passed, 1835 s
+    PASS  ir           2 of 2 items passed, 1957 s
+    PASS  macros       15 of 15 items passed, 1986 s
+    PASS  routing      6 of 6 items passed, 2479 s
+    PASS  gatesim      20 of 20 items passed, 2564 s
+    PASS  exceptions   3 of 3 items passed, 3111 s
+    PASS  clocks       16 of 16 items passed, 3111 s
+    PASS  constrained  19 of 19 items passed, 3112 s
+    PASS  sdc          21 of 21 items passed, 3112 s
+    PASS  drc          3 of 3 items passed, 3265 s
+    PASS  mutants      2 of 2 items passed, 3469 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mvr_hold: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The run record on the sign-off of run 18 gives its figures, the two
-further draws of the DRC deck and the release run.
+The run record on the hold ECO gives its figures and the ends by kind.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of d649b1d, ended in ``SIGNOFF PASS mvr_hold: 30 passed; not
+applicable: antenna, rebuilt, levels, faults`` (record 16 of 16 items
+passed), with the own checks and the views check passing, in 79
+minutes.
+
+Run 18's own whole run (``signoff run signoff/mvr.toml -j 4 --record``
+at commit f5e6f22) ended in SIGNOFF PASS with 28 checks passed; its
+lines, the release run and the further DRC draws are in the run record
+on the sign-off of run 18. ``make signoff-1.0`` runs that configuration
+again.
