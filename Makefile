@@ -6,16 +6,31 @@
 LANES     ?= 3
 THREADS   ?= 4
 DESIGN    := mvr
-BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+# The clock structure selects the layout. The tree builder's whole tree
+# gives runs 18 and 19 in build/mvr and build/mvr_hold; the trunk, with
+# its own root, H-tree and taps, gives release 1.2 in build/mvr_trunk and
+# build/mvr_trunk_hold.
+CLOCK_STRUCTURE ?= builder
+ifeq ($(CLOCK_STRUCTURE),builder)
+LAYOUT_NAME := $(DESIGN)
+else
+LAYOUT_NAME := $(DESIGN)_$(CLOCK_STRUCTURE)
+endif
+BUILD_DIR ?= build/$(LAYOUT_NAME)
 
 # The hold ECO works on a copy of the finished database in a folder of
 # its own, so that the finished block stays as the flow left it. Its
 # layout is the one handed off, and the views are written from it.
-HOLD_DIR    ?= build/$(DESIGN)_hold
+HOLD_DIR    ?= build/$(LAYOUT_NAME)_hold
 HANDOFF_DIR ?= $(HOLD_DIR)
 
-export LANES THREADS BUILD_DIR RTL_FILES
+export LANES THREADS BUILD_DIR RTL_FILES CLOCK_STRUCTURE
+
+# A make of its own for release 1.2's layout, whatever this one builds
+TRUNK := CLOCK_STRUCTURE=trunk BUILD_DIR=build/$(DESIGN)_trunk HOLD_DIR=build/$(DESIGN)_trunk_hold \
+    HANDOFF_DIR=build/$(DESIGN)_trunk_hold
 
 STAGES := synth floorplan pins pdn slices scan gplace stitch place cts route eco finish
 
@@ -42,14 +57,14 @@ scan_inputs      := flow/scan.tcl $(FLOW_COMMON) $(BUILD_DIR)/slices.odb
 gplace_inputs    := flow/gplace.tcl $(FLOW_COMMON) $(BUILD_DIR)/scan.odb
 stitch_inputs    := flow/stitch.tcl $(FLOW_COMMON) $(BUILD_DIR)/gplace.odb
 place_inputs     := flow/place.tcl $(FLOW_COMMON) flow/corners.tcl $(BUILD_DIR)/stitch.odb
-cts_inputs       := flow/cts.tcl $(FLOW_TIMED) $(BUILD_DIR)/place.odb
+cts_inputs       := flow/cts.tcl flow/trunk.tcl $(FLOW_TIMED) $(BUILD_DIR)/place.odb
 route_inputs     := flow/route.tcl $(FLOW_TIMED) $(BUILD_DIR)/cts.odb
 eco_inputs       := flow/eco.tcl $(FLOW_TIMED) $(BUILD_DIR)/route.odb
 finish_inputs    := flow/finish.tcl $(FLOW_TIMED) $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/%.inputs: FORCE
 	@mkdir -p $(BUILD_DIR)/reports
-	@{ echo "LANES $(LANES)"; echo "tools $(TOOL_VERSIONS)"; sha256sum $($*_inputs); } > $@.new
+	@{ echo "LANES $(LANES)"; echo "clock $(CLOCK_STRUCTURE)"; echo "tools $(TOOL_VERSIONS)"; sha256sum $($*_inputs); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each stage's inputs are brought up to date before their sums are taken.

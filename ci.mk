@@ -76,7 +76,7 @@ ci-early:
 # The whole sign-off of the handed-off layout, the hold ECO's, then the
 # project's own checks on it, on four cores as the recorded runs were
 # made. SIGNOFF_FLAGS=--record or --release is passed on.
-.PHONY: signoff signoff-own signoff-1.0
+.PHONY: signoff signoff-own signoff-1.0 signoff-trunk
 
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
@@ -86,6 +86,13 @@ HANDOFF_CHECKS = LAYOUT_DIR=$(HANDOFF_DIR) CHECKS_DIR=$(HANDOFF_DIR)/checks
 signoff: hold
 	signoff run signoff/mvr_hold.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr_hold $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-own
+
+# Release 1.2 in progress: the layout with the clock trunk. Run 19 is
+# built first, since its final layout starts the frozen comparison.
+signoff-trunk: hold
+	$(MAKE) $(TRUNK) hold
+	signoff run signoff/mvr_trunk.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr_trunk $(SIGNOFF_FLAGS)
+	$(MAKE) $(TRUNK) signoff-own
 
 # Release 1.0: run 18 as the finish stage left it
 signoff-1.0: finish

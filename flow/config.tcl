@@ -197,6 +197,45 @@ set delay_buffer       BUFx4_ASAP7_75t_L
 set delay_chain_max    24
 set hold_margin        8
 
+# Runs 18 and 19 leave the whole clk tree to the tree builder. Release 1.2
+# builds its own root, H-tree and taps first (flow/trunk.tcl), and the
+# builder works below the taps only.
+set clock_structure [expr {[info exists ::env(CLOCK_STRUCTURE)] ? $::env(CLOCK_STRUCTURE) : "builder"}]
+
+# Four levels of the H-tree give a 4 x 4 grid of taps, each about 80 by
+# 40 um. Every level is buffered, so that each trunk net joins one
+# driver to two loads at the same distance and routes alike on both
+# sides. The trunk is built of inverters, six from the port to a tap,
+# since a large inverter stage takes about half the delay of a buffer.
+#                     axis  buffered
+set htree_levels {
+                      x     1
+                      y     1
+                      x     1
+                      y     1
+}
+set trunk_buffer_cell  INVx13_ASAP7_75t_L
+set trunk_layers       M6-M7
+set trunk_ndr_width    *2
+set trunk_ndr_spacing  *2
+set tap_pad_rounds     8
+
+# Buffers ahead of a tap and their delay there at the slow corner, on
+# estimated wires (ps). They fill what a tap lacks to within 8 ps.
+set tap_pad_cells {
+                      BUFx6f_ASAP7_75t_L   15.0
+                      BUFx4f_ASAP7_75t_L   17.0
+                      BUFx3_ASAP7_75t_L    18.2
+                      BUFx5_ASAP7_75t_L    20.8
+                      BUFx2_ASAP7_75t_L    22.3
+                      BUFx4_ASAP7_75t_L    25.3
+}
+
+# Leaves whose registers lie more than this off the median are moved up
+# their tree or given a buffer ahead (ps).
+set leaf_tolerance     10
+set leaf_rounds        3
+
 # Hold repair pads only the ends under its margin. Left to itself it also
 # padded ends that met it, with 3,259 buffers for 15 missed ends at global
 # route (run record on hold repair).

@@ -20,8 +20,8 @@ detailed_placement
 # Trees
 # ----------------------------------------------------------------------
 
-# The port behind a net through buffers alone, or nothing where a clock
-# gate or an inverter lies on the way.
+# The port behind a net through buffers and inverters alone, or nothing
+# where a clock gate lies on the way.
 proc buffered_port {net} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
@@ -31,7 +31,7 @@ proc buffered_port {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} {
+        if {![string match BUF* [[$driver getMaster] getName]] && ![string match INV* [[$driver getMaster] getName]]} {
             return ""
         }
         set input [[$driver findITerm A] getNet]
@@ -78,11 +78,15 @@ foreach inst [instances_of fake*] {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis \
-    -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers \
-    -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+if {$clock_structure eq "trunk"} {
+    source flow/trunk.tcl
+} else {
+    clock_tree_synthesis \
+        -root_buf $clock_root_buffer \
+        -buf_list $clock_buffers \
+        -max_skew $clock_max_skew \
+        -max_slew $clock_max_slew
+}
 
 # ----------------------------------------------------------------------
 # SRAM clocks
