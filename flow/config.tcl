@@ -207,6 +207,7 @@ set clock_structure [expr {[info exists ::env(CLOCK_STRUCTURE)] ? $::env(CLOCK_S
 # driver to two loads at the same distance and routes alike on both
 # sides. The trunk is built of inverters, six from the port to a tap,
 # since a large inverter stage takes about half the delay of a buffer.
+# A 4 x 2 grid under a buffer at the port (run 22) had 54 ps of skew.
 #                     axis  buffered
 set htree_levels {
                       x     1
@@ -214,6 +215,7 @@ set htree_levels {
                       x     1
                       y     1
 }
+set trunk_root_cell    INVx13_ASAP7_75t_L
 set trunk_buffer_cell  INVx13_ASAP7_75t_L
 set trunk_layers       M6-M7
 set trunk_ndr_width    *2

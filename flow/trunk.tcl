@@ -53,7 +53,7 @@ set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 
-set net [trunk_buffer clk_root [expr {$core_x0 + 1.0}] $port_y $port_net]
+set net [trunk_buffer clk_root [expr {$core_x0 + 1.0}] $port_y $port_net $trunk_root_cell]
 set net [trunk_buffer clk_centre $centre_x $centre_y $net]
 
 # ----------------------------------------------------------------------
@@ -98,10 +98,18 @@ foreach {axis buffered} $htree_levels {
     set nodes $next
 }
 
-# An inverting trunk needs an even number of cells on every path.
-set stages [expr {2 + [llength [lsearch -all -exact [lmap {axis buffered} $htree_levels { set buffered }] 1]]}]
-if {[string match INV* $trunk_buffer_cell] && $stages % 2} {
-    error "trunk: $stages inverters from the port to a tap invert the clock"
+# Every path must pass an even number of inverters.
+set inverters [llength [lsearch -all -exact [lmap {axis buffered} $htree_levels { set buffered }] 1]]
+if {[string match INV* $trunk_buffer_cell]} {
+    incr inverters
+} else {
+    set inverters 0
+}
+if {[string match INV* $trunk_root_cell]} {
+    incr inverters
+}
+if {$inverters % 2} {
+    error "trunk: $inverters inverters from the port to a tap invert the clock"
 }
 
 # ----------------------------------------------------------------------
