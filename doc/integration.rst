@@ -11,23 +11,26 @@ Insulator-MVR is hardened as one flat ASAP7 block (level ``mvr``) at
 1.41 GHz, with 18 SRAM macros and three reconstruction lanes. The RT
 core places it as a hard macro, connects its south and west edge pins,
 times it with the views of section 1 and feeds its supply from bumps
-that land on its M9 straps. The layout at hand-off is routed run 18,
-which the whole sign-off run passed (section 10). Run numbers are those
-of the run table in runs/.
+that land on its M9 straps. The layout at hand-off is run 19, the hold
+ECO of release 1.1 on routed run 18, which the whole sign-off run
+passed (section 10). The ECO only added hold cells, so the outline,
+pins and clock figures of run 18 hold for it unchanged. Run numbers are
+those of the run table in runs/.
 
 The main figures of the block are listed below.
 
 ==============================  ==============================  ======
 Figure                          Value                           Run
 ==============================  ==============================  ======
-Die (outline)                   324.54 x 163.35 um              18
-Core                            322.38 x 161.19 um, 1.08 um     18
+Die (outline)                   324.54 x 163.35 um              19
+Core                            322.38 x 161.19 um, 1.08 um     19
                                 inside the die on every side
-Cells, routed                   94,889, not counting taps       18
+Cells, routed                   94,906, not counting taps       19
                                 and fillers
-Scan flip-flops                 22,670                          18
-Setup WNS, SS, func             +9.0 ps (sign-off)              18
-Hold WNS, func, worst corner    +4.3 ps at FF (sign-off)        18
+Scan flip-flops                 22,670                          19
+Setup WNS, SS, func             +8.95 ps (sign-off)             19
+Hold WNS, worst corner          +6.75 ps at FF, both modes      19
+                                (sign-off)
 ==============================  ==============================  ======
 
 1. Views

@@ -245,3 +245,97 @@ ending a cycle in which ``enable`` was high.
 ``mvr_sync`` is a two-flip-flop synchronizer with ports ``clk``,
 ``d`` and ``q``; ``mvr_reset_sync`` uses it to turn an active-low
 reset input into the domain's active-high synchronous ``rst``.
+
+8. Clock distribution
+=====================
+
+This section describes the ``clk`` distribution of release 1.2, which
+is in progress (``make CLOCK_STRUCTURE=trunk``, runs 20 and 21). Runs
+18 and 19 leave the whole tree to the tree builder. The trunk variant
+builds the upper part by script in the clock tree stage
+(flow/trunk.tcl), and the builder works below the taps only.
+
+8.1 Structure
+-------------
+
+The ``clk`` port sits on the west edge at y = 46 um. An inverter beside
+it drives the run east to a second inverter at the centre of the core,
+which drives the first level of an H-tree. The H-tree splits four
+times, east-west first, and gives a grid of 4 x 4 taps, each serving a
+cell of about 80 by 40 um. The levels are listed below.
+
+=======  =====  ==========  ==============================================
+Level    Axis   Span (um)   Cell at each end
+=======  =====  ==========  ==============================================
+root     run    0 to 161    INVx13 at the port and at the centre
+1        x      +-80.6      INVx13, 2 cells
+2        y      +-40.3      INVx13, 4 cells
+3        x      +-40.3      INVx13, 8 cells
+4        y      +-20.1      INVx13 tap driver, 16 cells
+=======  =====  ==========  ==============================================
+
+Six inverters lie between the port and every tap, so the taps carry
+``clk`` in its own sense, and every path has the same cells and the
+same length of wire. Each trunk net joins one driver to two loads at
+the same distance, so that it routes alike on both sides. The trunk
+nets have a non-default rule of twice the width and spacing and are
+steered to M6 and M7, and the trunk cells are fixed and kept out of
+repair.
+
+8.2 Sinks and clock gates
+-------------------------
+
+A register or SRAM clock pin hangs on the tap of the grid cell that
+holds it. A clock gate whose registers lie in several cells is copied
+once a cell, beside the registers of that cell, and the copies share
+the enable and test enable nets. No gated branch then runs across the
+grid. The 407 gates of ``clk`` have 368 copies at ``LANES`` = 3, which
+follow the lanes' placement. Sign-off's frozen comparison admits cloned
+gates as a logic change.
+
+The builder first makes a tree on every gated net, then one on every
+tap net, in which each gate counts with the delay behind it. The SRAM
+clock pins leave the net before the trees are built and join the
+nearest leaf of their tap's tree afterwards, each on a buffer of its
+own beside the pin, as in run 18.
+
+8.3 Balance
+-----------
+
+Taps differ in load by a factor of 70 (42 registers under the tap over
+the north-west banks, 3,061 under a lane tap), so their trees differ by
+up to three levels. The stage measures each tap's mean register arrival
+at the slow corner and puts buffers ahead of the earlier tap drivers,
+each chosen by its delay there (15 to 25 ps), until every tap is within
+half the smallest step of the latest. Leaf drivers whose registers are
+more than 10 ps earlier than the median then get a buffer ahead of them
+in the same way.
+
+8.4 axi_clk
+-----------
+
+``axi_clk`` keeps its own tree from its port, delayed by a buffer chain
+at the port to the mean arrival of the ``clk`` registers that exchange
+data with it, as in run 18.
+
+8.5 Insertion
+-------------
+
+The expected insertion at SS is the sum of the stages below, from the
+stage delays on estimated wires after the trunk step of run 21.
+
+=====================================  ==========  ==========
+Part                                   Cells       Delay (ps)
+=====================================  ==========  ==========
+Port to tap output (trunk)             6           200
+Tap pad                                0 to 2      0 to 50
+Tap tree to the clock gates            2           60
+Clock gate                             1           40
+Gated tree to the registers            1 to 2      50 to 90
+Total                                  10 to 13    350 to 400
+=====================================  ==========  ==========
+
+Routed, the trunk took 250 to 300 ps to the tap outputs and the
+registers were clocked 405 to 436 ps after the port (run 21), so the
+structure misses the aim of 300 ps at the farthest register. The run
+record on the clock trunk gives the figures and what limits them.

@@ -22,7 +22,8 @@ positive figure is the worst slack where nothing fails. TNS
 is the sum over failing ends at SS. Overflow is the global router's
 count of gcell edges over their full capacity, with its tightest gcell
 in brackets. Cells count all placed instances but macros, taps and
-fillers. Utilization is cells, taps and macros over the core.
+fillers. Utilization is cells, taps and macros over the core. n/r marks
+a figure that was not kept.
 
 The table lists the runs.
 
@@ -48,6 +49,9 @@ Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SL
 17   2026-12-21  finish  +12.9     0       +7.6       n/a       0    100,347  17.2%  66.2%
 18   2026-12-22  finish  +10.7     0       +7.1       0 (107%)  0    94,889   19.4%  65.4%
 19   2026-12-22  hold    +11.2     0       +6.8       n/a       0    94,906   19.3%  65.4%
+20   2026-12-22  finish  n/r       n/r     n/r        n/r       n/r  94,509   n/r    n/r
+21   2026-12-22  hold    +7.9      0       +6.7       n/a       0    95,622   19.9%  65.8%
+22   2026-12-22  hold    +5.5      0       +6.7       n/a       0    94,862   21.1%  65.7%
 ===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
 
 2. Runs
@@ -128,6 +132,19 @@ The runs are described below, with what changed from the one before.
     SPEF with the kit's via resistances, which sign-off also makes, where
     runs 1 to 18 used the layout tool's extraction. This is the layout
     at hand-off of release 1.1 (section 3).
+20. Own clock trunk, first structure (run record on the clock trunk):
+    root, H-tree of BUFx24 cells to 4 x 4 taps with one level that only
+    splits the wire, clock gates copied once a tap, tap balance on
+    estimated wires. Routed skew at SS 51 ps, worse than run 19,
+    because the root and the unbuffered level routed unequal wires.
+    Only the figures of the table were kept.
+21. Own clock trunk, second structure: six INVx13 stages with every
+    level buffered, buffers ahead of early leaves. Skew at SS 31.2 ps
+    and at FF 25.1 ps, insertion 405 to 436 ps at SS, 2,988 hold
+    buffers. Not taken to sign-off.
+22. Own clock trunk, third structure: a 4 x 2 grid of taps under a
+    buffer at the port and four inverters. Skew at SS 54.4 ps, 2,517
+    hold buffers, setup +5.5 ps. Run 21's structure was kept.
 
 3. Sign-off
 ===========
