@@ -205,9 +205,12 @@ Router violations                  0           n/r         0           0
 7. Not run
 ==========
 
-No sign-off run was made on runs 20 or 21, so the sign-off skew, clock
-power, total power, IR drop, DRC and LVS are not measured. The
-equivalence proof of run 21's netlist, with its copied clock gates, is
-in the closing note of the session that made it. Hold ends by kind
-before repair, the layout picture of the trunk and the views were not
-made.
+No whole sign-off run was made on runs 20 to 22, so the sign-off
+skew, clock power, total power, IR drop, DRC and LVS are not measured.
+The equivalence check of run 21's ECO-stage netlist against the RTL
+(``make CLOCK_STRUCTURE=trunk equiv-route``) ended without an answer
+after 914 s: it found no relation between the registers and left
+10,583 of them without a partner, where run 19's netlist is proved in
+about 80 s. The copied clock gates are the likely cause and are not
+proved by the project's own check. Hold ends by kind before repair, the
+layout picture of the trunk and the views were not made.
