@@ -200,13 +200,51 @@ Router violations                  0           n/r         0           0
   derate share at FF against 10.2), but the SRAM inputs part higher
   (14.3 ps against 11.9), since their clock buffers hang on upper nets,
   and hold repair added 196 more buffers than in run 19, against the
-  aim of 2,000 or fewer. Setup at SS fell to +7.9 ps.
+  aim of 2,000 or fewer. Setup at SS fell to +7.9 ps in the flow and
+  +4.4 ps at sign-off.
+- The copied gates, the trunk's inverters and the 219 balance buffers
+  put 3,413 cells in the clock network, which draw 14.3 mW at TT on
+  the workload, and the block's power rises to about 183 mW.
 
-7. Not run
+7. Sign-off checks on run 21
+============================
+
+Run 21 was judged with ``signoff run signoff/mvr_trunk.toml --only
+parasitics,slack,clocks,power,frozen`` (signoff 1.6d, commit 288a0d1
+with the frozen logic still kept). The lines of its report:
+
+::
+
+    FAIL  frozen       3 of 4 items passed, 399 s
+            fail logic: 13251 changes: lane[0].u_lane.count_q[0] (its cell or an input differs), ...
+    PASS  power        4 of 4 items passed, 1673 s
+    PASS  parasitics   3 of 3 items passed, 1875 s
+    PASS  slack        36 of 36 items passed, 1878 s
+
+The timer's tables give the worst slack below (ps).
+
+======  ==========  ==========
+Corner  Setup       Hold
+======  ==========  ==========
+SS      +4.4        +17.2
+TT      +89.6       +11.9
+FF      +132.5      +6.4
+======  ==========  ==========
+
+Setup at SS is 4.5 ps short of release 1.1's +8.95 ps, so the setup
+goal fails. Hold meets the 6 ps goal at every corner. Summed over the
+power check's instance table at TT, the logic draws 123.2 mW, of which
+14.3 mW in the 3,413 cells of the clock network, before the SRAMs'
+estimated 60 mW. That is about 183 mW in all, against the 178.47 mW
+goal. The clocks check, which waits for the single-threaded constraint
+audit, had not ended after 80 minutes, when this record was written,
+so sign-off's skew figure for run 21 is not given.
+
+8. Not run
 ==========
 
-No whole sign-off run was made on runs 20 to 22, so the sign-off
-skew, clock power, total power, IR drop, DRC and LVS are not measured.
+No whole sign-off run was made on runs 20 to 22, so IR drop, DRC and
+LVS are not measured on them.
 The equivalence check of run 21's ECO-stage netlist against the RTL
 (``make CLOCK_STRUCTURE=trunk equiv-route``) ended without an answer
 after 914 s: it found no relation between the registers and left
