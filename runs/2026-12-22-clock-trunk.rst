@@ -249,6 +249,7 @@ The equivalence check of run 21's ECO-stage netlist against the RTL
 (``make CLOCK_STRUCTURE=trunk equiv-route``) ended without an answer
 after 914 s: it found no relation between the registers and left
 10,583 of them without a partner, where run 19's netlist is proved in
-about 80 s. The copied clock gates are the likely cause and are not
-proved by the project's own check. Hold ends by kind before repair, the
+about 80 s. The copied clock gates and the inverter trunk are the
+likely causes, and no other change of the netlist was made, but the
+project's own check does not prove run 21. Hold ends by kind before repair, the
 layout picture of the trunk and the views were not made.
