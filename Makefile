@@ -119,10 +119,13 @@ flow_setting = $(shell echo 'source flow/config.tcl; puts [concat $(1)]' | tclsh
 	    > $*/picture.log 2>&1 || { tail $*/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------
-# Hold ECO, release 1.1
+# Hold ECO, release 1.1; useful skew and hold ECO, release 1.2
 # ----------------------------------------------------------------------
 
 hold_inputs := eco/hold.tcl flow/extract.tcl $(FLOW_TIMED) $(BUILD_DIR)/final.odb
+ifeq ($(CLOCK_STRUCTURE),trunk)
+hold_inputs += eco/skew.tcl
+endif
 
 .PHONY: hold
 

@@ -339,3 +339,25 @@ Routed, the trunk took 250 to 300 ps to the tap outputs and the
 registers were clocked 405 to 436 ps after the port (run 21), so the
 structure misses the aim of 300 ps at the farthest register. The run
 record on the clock trunk gives the figures and what limits them.
+
+8.6 Port registers
+------------------
+
+Sign-off counts the port budgets from the register nearest the mean
+clock arrival at each corner, and a port path shares no clock path with
+that register, so the derates of the whole insertion fall on it. The
+deeper trunk left the input paths into the front end (``fill_valid``,
+``fill_data``, ``miss_ready``) as the worst ends at SS. A step ahead of
+the hold ECO (eco/skew.tcl) reads the finished layout on extracted
+wires and delays the clock of the registers that capture input paths
+under 12 ps of setup. The driver of their leaf net is made smaller,
+size by size, as long as every functional end of the leaf keeps 6.6 ps
+of hold at FF and the clock slew at SS stays within 60 ps. A register
+that no leaf size serves gets a clock buffer of its own where hold
+allows. The registers stay within a few ps of the mean, as sign-off's
+port register check requires.
+
+The constraints pick the reference register as they are read. The
+layout stages read them before any extraction, so on the trunk the
+skew step and the hold ECO read them again once the extracted wires
+are in.

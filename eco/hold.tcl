@@ -27,6 +27,13 @@ proc extract_layout {name} {
     exec env EXTRACT_DEF=$build_dir/$name.def EXTRACT_SPEF=$build_dir/$name.spef \
         openroad -no_init -exit flow/extract.tcl >& $build_dir/${name}_extract.log
     read_spef $build_dir/$name.spef
+
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which the constraints pick as they are read, here before
+    # any extraction. The trunk's layout reads them again on its wires.
+    if {$::clock_structure eq "trunk"} {
+        read_sdc $::sdc_flow
+    }
 }
 
 proc worst_hold {} {
