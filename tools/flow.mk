@@ -38,11 +38,21 @@ $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.inputs
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.inputs
 	$(call run_stage,finish,$(LAYOUT) flow/finish.tcl)
 
-# The hold ECO, on a copy of the finished database
+# The hold ECO, on a copy of the finished database. On the trunk's
+# layout the useful skew step at the input ports' registers comes first,
+# on the same copy.
+ifeq ($(CLOCK_STRUCTURE),trunk)
+$(HOLD_DIR)/final.odb: $(HOLD_DIR)/hold.inputs
+	@mkdir -p $(HOLD_DIR)/reports
+	cp $(BUILD_DIR)/final.odb $(HOLD_DIR)/start.odb
+	$(call run_step,$(HOLD_DIR),skew,BUILD_DIR=$(HOLD_DIR) $(LAYOUT) eco/skew.tcl)
+	$(call run_step,$(HOLD_DIR),hold,BUILD_DIR=$(HOLD_DIR) $(LAYOUT) eco/hold.tcl)
+else
 $(HOLD_DIR)/final.odb: $(HOLD_DIR)/hold.inputs
 	@mkdir -p $(HOLD_DIR)/reports
 	cp $(BUILD_DIR)/final.odb $(HOLD_DIR)/start.odb
 	$(call run_step,$(HOLD_DIR),hold,BUILD_DIR=$(HOLD_DIR) $(LAYOUT) eco/hold.tcl)
+endif
 
 # Views of the handed-off layout: the abstract session first, then the
 # parasitics, the reference registers of all corners together, and one
