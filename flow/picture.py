@@ -49,6 +49,11 @@ lane_instance, *slice_registers = slices.split()
 slice_flop = re.compile(r"^(.*\.%s)\.(?:.*\.)?(?:%s)(?:\[\d+\])+"
                         % (lane_instance, "|".join(slice_registers)))
 
+# Cells of the clock trunk, where the layout has one: the root, the
+# centre and the H-tree nodes, named by their branch (c, c0, c01, ...)
+trunk_name = re.compile(r"^clk_(root|centre|node_c[01]*)$")
+trunk = {}
+
 macros = []
 cells = []
 lanes = {}
@@ -63,6 +68,9 @@ for inst in top.each_inst():
         macros.append((master, box))
         continue
     cells.append(box)
+    trunk_cell = trunk_name.match(str(inst.property(1)))
+    if trunk_cell:
+        trunk[trunk_cell.group(1)] = box.center()
     match = slice_flop.match(str(inst.property(1)))
     if match and master.startswith(("SDFH", "DFF")):
         lanes.setdefault(match.group(1), []).append(box)
@@ -168,6 +176,37 @@ if not pins:
 print(f"picture: {pins} pins on the south and west edges")
 
 # ----------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------
+
+# Each node is joined to its parent by straight runs, and the tap
+# drivers, the last level, get a square.
+def parent(name):
+    if name == "centre":
+        return "root"
+    branch = name[len("node_"):]
+    return "centre" if len(branch) == 2 else "node_" + branch[:-1]
+
+line = 600
+if trunk:
+    if "root" not in trunk or "centre" not in trunk:
+        fail(f"trunk cells of {design} lack the root or the centre")
+    depth = max(len(name) for name in trunk if name.startswith("node_"))
+    for name, centre in trunk.items():
+        if name == "root":
+            continue
+        if parent(name) not in trunk:
+            fail(f"trunk cell clk_{name} has no parent in {design}")
+        start = trunk[parent(name)]
+        corner = db.Point(centre.x, start.y)
+        for a, b in ((start, corner), (corner, centre)):
+            run = db.Box(min(a.x, b.x), min(a.y, b.y), max(a.x, b.x), max(a.y, b.y))
+            canvas.shapes(picture.layer(6, 0)).insert(run.enlarged(line // 2, line // 2))
+        if len(name) == depth:
+            canvas.shapes(picture.layer(7, 0)).insert(db.Box(centre, centre).enlarged(4 * line, 4 * line))
+    print(f"picture: clock trunk of {len(trunk)} cells")
+
+# ----------------------------------------------------------------------
 # Image
 # ----------------------------------------------------------------------
 
@@ -193,6 +232,9 @@ styles = [(1,     "#0a1426", "#56667e", 1),    # die, cell area under 5%
           (3,     "#ff6a1a", "#ff6a1a", 1),    # slice flops
           (4,     None,      "#ffffff", 2),    # lane regions, edge only
           (5,     "#ffd400", "#ffd400", 1)]    # signal pins, outside the die
+if trunk:
+    styles += [(6, "#ff2bd6", "#ff2bd6", 1),       # clock trunk runs
+               (7, "#ffffff", "#ff2bd6", 2)]       # clock taps
 for layer, fill, edge, line_width in styles:
     properties = lay.LayerProperties()
     properties.source = f"{layer}/0@1"
