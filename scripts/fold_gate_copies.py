@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# fold_gate_copies.py
+# Clock gate copies of the trunk folded into their gates
+# ----------------------------------------------------------------------
+
+"""Fold the clock trunk's copies of each clock gate back into the gate.
+
+The trunk copies a clock gate once for every tap that its registers
+reach, and names the copy after the gate and the tap net. A copy may
+stand for its gate only where its enable and test enable carry the
+gate's signals and its clock comes from the same port in the same
+sense, through buffers and inverters alone. Each of these is checked;
+then the loads of every copy's gated clock move to the gate's own, and
+the copy is taken out. The folded netlist can then be proved against
+the RTL as the builder's layouts are.
+"""
+
+import argparse
+import re
+import sys
+
+STATEMENT = re.compile(r"(\\\S+\s|[^\s(;]+)\s+(\\\S+\s|[^\s(;]+)\s*\((.*?)\);", re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^)\s]*)\s*\)")
+COPY = re.compile(r"^(.*\.u_cell)_(clk_node_c[01]+_net)$")
+OUTPUTS = {"Y", "GCLK", "Q", "QN", "CON", "SN"}
+
+
+def fail(message):
+    print(f"fold_gate_copies: FAIL, {message}")
+    sys.exit(1)
+
+
+def clean(name):
+    return name.strip().lstrip("\\")
+
+
+def read(path):
+    text = open(path).read()
+    module = re.search(r"\bmodule\s+(\S+)", text)
+    if not module:
+        fail(f"no module in {path}")
+    instances = {}
+    for match in STATEMENT.finditer(text):
+        cell, name, body = match.group(1).strip(), clean(match.group(2)), match.group(3)
+        if cell in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        pins = {pin: clean(net) for pin, net in CONNECTION.findall(body) if clean(net)}
+        if not pins:
+            continue
+        instances[name] = (cell, pins, match.start(), match.end())
+    return text, instances
+
+
+# A net's source through buffers and inverters, and the number of
+# inversions on the way
+def source(net, drivers, instances):
+    inversions = 0
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        name = drivers[net]
+        cell, pins = instances[name][0], instances[name][1]
+        if cell.startswith(("BUF", "HB")):
+            net = pins["A"]
+        elif cell.startswith(("INV", "CKINV")):
+            net = pins["A"]
+            inversions += 1
+        else:
+            break
+    return net, inversions % 2
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("folded")
+    parser.add_argument("--clock", default="clk")
+    args = parser.parse_args()
+
+    text, instances = read(args.netlist)
+    drivers = {}
+    for name, (cell, pins, _, _) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                drivers[net] = name
+
+    copies = {}
+    for name, (cell, pins, _, _) in instances.items():
+        match = COPY.match(name)
+        if match and cell.startswith("ICG"):
+            gate = match.group(1)
+            if gate not in instances or not instances[gate][0].startswith("ICG"):
+                fail(f"copy {name} has no gate {gate}")
+            copies[name] = gate
+    if not copies:
+        fail(f"no clock gate copies in {args.netlist}")
+
+    moves = {}
+    for copy, gate in sorted(copies.items()):
+        copy_pins, gate_pins = instances[copy][1], instances[gate][1]
+        for pin in ("ENA", "SE"):
+            if source(copy_pins[pin], drivers, instances) != source(gate_pins[pin], drivers, instances):
+                fail(f"{copy} takes {pin} from {copy_pins[pin]}, not from the source of {gate_pins[pin]}")
+        for name, pins in ((copy, copy_pins), (gate, gate_pins)):
+            root, inverted = source(pins["CLK"], drivers, instances)
+            if root != args.clock or inverted:
+                fail(f"{name} is clocked from {root}{' inverted' if inverted else ''}, not from {args.clock}")
+        moves[copy_pins["GCLK"]] = gate_pins["GCLK"]
+
+    # Loads of each copy's gated clock move to the gate's; the copies go.
+    cuts = sorted((instances[copy][2], instances[copy][3]) for copy in copies)
+    pieces = []
+    position = 0
+    for start, end in cuts:
+        pieces.append(text[position:start])
+        position = end
+    pieces.append(text[position:])
+    folded = "".join(pieces)
+
+    pattern = re.compile(r"\(\s*(%s)\s*\)" % "|".join(re.escape(net) for net in moves))
+    folded, count = pattern.subn(lambda match: f"({moves[match.group(1)]})", folded)
+    if count == 0:
+        fail("no load of a copy's gated clock was moved")
+
+    with open(args.folded, "w") as out:
+        out.write(folded)
+    print(f"fold_gate_copies: {len(copies)} copies of {len(set(copies.values()))} gates folded, "
+          f"{count} loads moved, {args.folded}")
+
+
+if __name__ == "__main__":
+    main()
