@@ -33,8 +33,18 @@ $(CHECKS_DIR)/synth/synth.v: $(BUILD_DIR)/synth.v tools/synth_stages.tcl
 equiv-synth: $(CHECKS_DIR)/synth/synth.v
 	@tools/eqcheck.sh equiv-synth tools/eqcheck/synth.yaml $(BUILD_DIR)/synth.v $(STAGES_DIR)
 
+# The trunk's copies of a clock gate each hold a latch of their own,
+# which eqcheck lets power up apart, and it then pairs no registers (run
+# 21). They are checked to carry their gate's enable, test enable and
+# clock, and folded into it, and the folded netlist is proved.
+ifeq ($(CLOCK_STRUCTURE),trunk)
+equiv-route: $(EQ_NETLIST) $(CHECKS_DIR)/synth/synth.v
+	@python3 scripts/fold_gate_copies.py $(EQ_NETLIST) $(CHECKS_DIR)/folded.v
+	@tools/eqcheck.sh equiv-route tools/eqcheck/layout.yaml $(CHECKS_DIR)/folded.v $(STAGES_DIR) --scan
+else
 equiv-route: $(EQ_NETLIST) $(CHECKS_DIR)/synth/synth.v
 	@tools/eqcheck.sh equiv-route tools/eqcheck/layout.yaml $(EQ_NETLIST) $(STAGES_DIR) --scan
+endif
 
 # ----------------------------------------------------------------------
 # Scan shift
