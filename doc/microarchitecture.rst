@@ -250,7 +250,7 @@ reset input into the domain's active-high synchronous ``rst``.
 =====================
 
 This section describes the ``clk`` distribution of release 1.2, which
-is in progress (``make CLOCK_STRUCTURE=trunk``, runs 20 to 22). Runs
+is in progress (``make CLOCK_STRUCTURE=trunk``, runs 20 to 23). Runs
 18 and 19 leave the whole tree to the tree builder. The trunk variant
 builds the upper part by script in the clock tree stage
 (flow/trunk.tcl), and the builder works below the taps only.

@@ -52,6 +52,7 @@ Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SL
 20   2026-12-22  finish  n/r       n/r     n/r        n/r       n/r  94,509   n/r    n/r
 21   2026-12-22  hold    +7.9      0       +6.7       n/a       0    95,622   19.9%  65.8%
 22   2026-12-22  hold    +5.5      0       +6.7       n/a       0    94,862   21.1%  65.7%
+23   2026-12-23  hold    +13.1     0       +6.7       n/a       0    95,622   19.9%  65.8%
 ===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
 
 2. Runs
@@ -145,6 +146,12 @@ The runs are described below, with what changed from the one before.
 22. Own clock trunk, third structure: a 4 x 2 grid of taps under a
     buffer at the port and four inverters. Skew at SS 54.4 ps, 2,517
     hold buffers, setup +5.5 ps. Run 21's structure was kept.
+23. Run 21's finished layout with a step ahead of the hold ECO that
+    makes the leaf drivers of the registers capturing input paths
+    smaller, on the constraints read again after extraction (run record
+    on input paths and power on the clock trunk). Sign-off: setup
+    +15.3 ps at SS, hold +6.4 ps at FF, power 183.15 mW against the
+    178.47 mW goal.
 
 3. Sign-off
 ===========
