@@ -167,8 +167,33 @@ crossings, lvs, equiv, grid, coverage, rtl, bench, parasitics,
 electrical, slack, corners, power, macros) when the kernel killed a
 sign-off process for want of memory, with a second sign-off run, an
 equivalence run and a flow on the machine. Its remaining checks did not
-run. The whole run on run 23 was made alone afterwards; its lines are
-given below.
+run. The whole run on run 23 (``signoff run signoff/mvr_trunk.toml -j
+4``, signoff 1.6d, at commit 5eac690) was made afterwards, with the
+own checks beside it. It ended in SIGNOFF FAIL on the power goal and on
+the record, since no run of this configuration has been recorded:
+
+::
+
+    PASS  slack        36 of 36 items passed, 3445 s
+    PASS  power        4 of 4 items passed, 3866 s
+    PASS  ir           2 of 2 items passed, 5612 s
+    PASS  gatesim      20 of 20 items passed, 5733 s
+    PASS  routing      6 of 6 items passed, 6845 s
+    PASS  drc          3 of 3 items passed, 8032 s
+    PASS  clocks       16 of 16 items passed, 8483 s
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail power_mw: 183.15 (at most 178.47)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mvr_trunk: run once with --record, and commit it
+    SIGNOFF FAIL mvr_trunk (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed (lock, size, structure, design, frozen,
+placement, equiv, crossings, grid, lvs, coverage, rtl, electrical,
+parasitics, corners, bench, macros, exceptions, constrained, sdc,
+mutants). Its figures include clock_power_mw 14.29, port_skew_ns
+0.0139 and clock_skew_ns 0.0448: sign-off reads the trunk's skew at
+44.8 ps, as for run 19, where the clock report reads 31.2 ps over the
+flip-flops alone.
 
 7. Equivalence of the trunk's netlist
 =====================================
@@ -199,8 +224,11 @@ and eqcheck proves the folded netlist equal to the RTL in 54 s.
 
 - Power goal: 183.15 mW against 178.47 mW; clock network 14.29 mW
   against run 19's 9.33 mW.
-- Insertion at SS: 405 to 436 ps against the 300 ps aim; skew 31.2 ps
-  by the clock report against 30 ps; 2,988 hold buffers against 2,000.
+- Insertion at SS: 405 to 436 ps against the 300 ps aim; skew 44.8 ps
+  by sign-off (31.2 ps by the clock report) against 30 ps; 2,988 hold
+  buffers against 2,000.
+- No whole run of signoff/mvr_trunk.toml has been made with
+  ``--record``, so its record check errs.
 - The views check of run 23 (``make CLOCK_STRUCTURE=trunk
   views-check``) fails: the delivered constraints count the ``axi_clk``
   port budgets from ``u_axi.write_bits[3]``, which the layout tool's
