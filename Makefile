@@ -124,7 +124,7 @@ flow_setting = $(shell echo 'source flow/config.tcl; puts [concat $(1)]' | tclsh
 
 hold_inputs := eco/hold.tcl flow/extract.tcl $(FLOW_TIMED) $(BUILD_DIR)/final.odb
 ifeq ($(CLOCK_STRUCTURE),trunk)
-hold_inputs += eco/skew.tcl
+hold_inputs += eco/skew.tcl eco/power.tcl
 endif
 
 .PHONY: hold

@@ -250,7 +250,7 @@ reset input into the domain's active-high synchronous ``rst``.
 =====================
 
 This section describes the ``clk`` distribution of release 1.2, which
-is in progress (``make CLOCK_STRUCTURE=trunk``, runs 20 to 23). Runs
+is in progress (``make CLOCK_STRUCTURE=trunk``, runs 20 to 24). Runs
 18 and 19 leave the whole tree to the tree builder. The trunk variant
 builds the upper part by script in the clock tree stage
 (flow/trunk.tcl), and the builder works below the taps only.
@@ -287,17 +287,37 @@ repair.
 
 A register or SRAM clock pin hangs on the tap of the grid cell that
 holds it. A clock gate whose registers lie in several cells is copied
-once a cell, beside the registers of that cell, and the copies share
-the enable and test enable nets. No gated branch then runs across the
-grid. The 407 gates of ``clk`` have 368 copies at ``LANES`` = 3, which
-follow the lanes' placement. Sign-off's frozen comparison admits cloned
-gates as a logic change.
+for each cell that holds at least eight of them (``trunk_copy_min``),
+beside the registers of that cell, and the copies share the enable and
+test enable nets. The registers of a smaller group join the nearest
+group of the same gate that keeps a copy, so that such a gated branch
+crosses one cell's edge; the largest group always keeps the gate
+itself. The 407 gates of ``clk`` have 107 copies at ``LANES`` = 3, and
+261 small groups join another (run 24). With a copy for every cell
+(runs 21 to 23) there were 368 copies, and 231 of the 776 gates and
+copies held one to three registers each; the taps' trees then put a
+buffer at the full clock rate ahead of each of them to wait for the
+deeper branches of the larger gates. Sign-off's frozen comparison
+admits cloned gates as a logic change.
 
 The builder first makes a tree on every gated net, then one on every
-tap net, in which each gate counts with the delay behind it. The SRAM
+tap net, in which each gate counts with the delay behind it. The gated
+trees are held while the taps' trees are built: left free, the builder
+gave 1,763 of their buffers the SLVT flavour to bring the gated
+branches up to the registers on the taps (run 23), which cost power
+and gained nothing that the balance below does not give. The SRAM
 clock pins leave the net before the trees are built and join the
 nearest leaf of their tap's tree afterwards, each on a buffer of its
 own beside the pin, as in run 18.
+
+After each of the two builds, every new leaf driver takes the smallest
+buffer (BUFx16f to BUFx4) that keeps the slew at its registers within
+55 ps at SS and their mean arrival within 15 ps of the builder's
+choice (``trunk_leaf_slew``, ``trunk_leaf_delay``). The builder drives
+most leaves with a BUFx12f, and in run 23 the leaves drew 8.7 of the
+clock network's 14.3 mW at TT. Run 24 drives 1,317 of its 1,320 gated
+leaves and 161 of the 309 leaves of the taps' and ``axi_clk``'s trees
+with a smaller buffer.
 
 8.3 Balance
 -----------
@@ -361,3 +381,16 @@ The constraints pick the reference register as they are read. The
 layout stages read them before any extraction, so on the trunk the
 skew step and the hold ECO read them again once the extracted wires
 are in.
+
+8.7 Flavours after routing
+--------------------------
+
+Setup repair takes SLVT cells while the paths still miss and keeps
+them once the paths meet. A step between the skew step and the hold
+ECO (eco/power.tcl) reads the layout on extracted wires and gives each
+SLVT cell off the clock network its LVT twin, which has the same
+footprint and pins, in rounds from the most setup slack at SS down to
+22 ps. After each round the ends under 12 ps of setup at SS take back
+the SLVT flavour of the cells given LVT on their paths. No cell moves
+and no wire changes. The cells that the step changed are listed in
+the layout's reports/power_cells.txt.

@@ -19,6 +19,25 @@ file mkdir $reports
 set hold_eco_margin 6.6
 set hold_rounds     3
 
+# On the trunk's layout the power step (eco/power.tcl) leaves many paths
+# at its setup margin of 12 ps. Hold repair left to itself took setup
+# there from +12.0 to +1.3 ps on the flow's view (run 24's first hold
+# ECO), and an input path from fill_data[113], whose input buffer it
+# made a hold cell, read +1.5 ps at sign-off. On the trunk it keeps that
+# setup margin; run 19's ECO is left as it was.
+set hold_setup_margin [expr {$::clock_structure eq "trunk" ? 12 : ""}]
+proc repair_hold_eco {} {
+    global hold_eco_margin hold_setup_margin hold_cells
+    if {$hold_setup_margin eq ""} {
+        repair_hold $hold_eco_margin
+        return
+    }
+    set cells [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $hold_eco_margin -hold_missed_only -setup_margin $hold_setup_margin
+    set_dont_use $cells
+}
+
 # The layout is extracted in a session of the open timer, which takes the
 # kit's via resistances, and its SPEF is read here.
 proc extract_layout {name} {
@@ -94,7 +113,7 @@ while {[worst_hold] < $hold_eco_margin} {
     set before [instance_state]
 
     global_route -start_incremental
-    repair_hold $hold_eco_margin
+    repair_hold_eco
 
     set unchanged {}
     foreach inst [[block] getInsts] {

@@ -222,6 +222,16 @@ set trunk_ndr_width    *2
 set trunk_ndr_spacing  *2
 set tap_pad_rounds     8
 
+# Copies, leaves and held gated trees of the fourth structure (run 24).
+# A gate's group under a tap gets a copy of the gate only with this many
+# registers or more; smaller groups join the nearest copy.
+set trunk_copy_min     8
+# Each new leaf of the tree takes the smallest buffer that keeps the
+# slew at its registers at SS within trunk_leaf_slew and their mean
+# arrival within trunk_leaf_delay of the builder's choice (ps).
+set trunk_leaf_slew    55
+set trunk_leaf_delay   15
+
 # Buffers ahead of a tap and their delay there at the slow corner, on
 # estimated wires (ps). They fill what a tap lacks to within 8 ps.
 set tap_pad_cells {

@@ -150,8 +150,58 @@ proc sink_place {iterm} {
     return [list [microns $x] [microns $y]]
 }
 
+# A group of fewer registers than trunk_copy_min gets no copy of its
+# own: it joins the nearest group of its gate that keeps one, and the
+# gated branch runs the short way across the tap's edge. The largest
+# group always keeps the gate. In run 23, 231 of the 776 gates and
+# copies held 460 registers, one to three each, and the taps' trees put
+# a buffer at the full clock rate ahead of each such gate to wait for
+# the larger gates' deeper branches.
+proc join_small_groups {groups} {
+    global trunk_copy_min joined
+    set centre {}
+    set largest ""
+    dict for {tap loads} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [sink_place $load] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        dict set centre $tap [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+        if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} {
+            set largest $tap
+        }
+    }
+    set kept {}
+    dict for {tap loads} $groups {
+        if {$tap eq $largest || [llength $loads] >= $trunk_copy_min} {
+            dict set kept $tap $loads
+        }
+    }
+    dict for {tap loads} $groups {
+        if {[dict exists $kept $tap]} continue
+        lassign [dict get $centre $tap] x y
+        set best ""
+        set best_distance 1e30
+        foreach other [dict keys $kept] {
+            lassign [dict get $centre $other] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        dict set kept $best [concat [dict get $kept $best] $loads]
+        incr joined
+    }
+    return $kept
+}
+
 set gates 0
 set copies 0
+set joined 0
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -164,6 +214,9 @@ foreach iterm $sinks {
     foreach load [$gated getITerms] {
         if {[$load isOutputSignal]} continue
         dict lappend groups [nearest_tap {*}[sink_place $load]] $load
+    }
+    if {[dict size $groups] > 1} {
+        set groups [join_small_groups $groups]
     }
     set first 1
     dict for {tap loads} $groups {
@@ -197,7 +250,7 @@ foreach iterm $sinks {
         dict lappend tap_sinks $tap [$gate findITerm CLK]
     }
 }
-puts "trunk: $gates clock gates, $copies copies for other taps"
+puts "trunk: $gates clock gates, $copies copies for other taps, $joined small groups joined to another"
 
 foreach tap $tap_nets {
     set loads [expr {[dict exists $tap_sinks $tap] ? [dict get $tap_sinks $tap] : {}}]
@@ -241,6 +294,60 @@ trunk_dont_touch set_dont_touch
 # The gated branches are built first. The taps' trees then see the delay
 # behind each gate and balance the gates against the registers that hang
 # on the tap directly.
+#
+# The builder drives most leaves with a BUFx12f, where a smaller buffer
+# keeps the clock's edges within the slew aim. After each build, each
+# new leaf takes the smallest size whose registers see a slew at SS of
+# trunk_leaf_slew or less and whose mean arrival moves by
+# trunk_leaf_delay or less; the balance below makes up the rest. In run
+# 23 the leaves drew 8.7 of the clock network's 14.3 mW.
+set leaf_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set sized_leaves {}
+proc leaf_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+    return $worst
+}
+proc leaf_arrival {inst} {
+    set total 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set total [expr {$total + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+proc size_leaves {} {
+    global leaf_sizes sized_leaves trunk_leaf_slew trunk_leaf_delay
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set smaller 0
+    set seen 0
+    foreach inst [[block] getInsts] {
+        if {![string match clkbuf_leaf* [$inst getName]] || [dict exists $sized_leaves $inst]} continue
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $leaf_sizes $master]
+        if {$index < 0} continue
+        dict set sized_leaves $inst 1
+        incr seen
+        set best $master
+        set arrival [leaf_arrival $inst]
+        foreach cell [lrange $leaf_sizes [expr {$index + 1}] end] {
+            replace_cell [sta::db_inst_to_sta $inst] [lindex [get_lib_cells */$cell] 0]
+            if {[leaf_slew $inst] > $trunk_leaf_slew || [leaf_arrival $inst] - $arrival > $trunk_leaf_delay} break
+            set best $cell
+        }
+        replace_cell [sta::db_inst_to_sta $inst] [lindex [get_lib_cells */$best] 0]
+        if {$best ne $master} {
+            incr smaller
+        }
+    }
+    puts "trunk: $smaller of $seen leaves made smaller"
+}
 set gated_nets {}
 foreach inst [instances_of ICG*] {
     set net [[$inst findITerm GCLK] getNet]
@@ -256,13 +363,27 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
+size_leaves
 estimate_parasitics -placement
+
+# The taps' trees are built with the gated trees held. Left free, the
+# builder gave 1,763 of their buffers the SLVT flavour to bring the
+# gated branches up to the registers on the taps (run 23).
+set gated_cells {}
+foreach inst [[block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        lappend gated_cells [sta::db_inst_to_sta $inst]
+    }
+}
+set_dont_touch $gated_cells
 clock_tree_synthesis \
     -clk_nets [concat $tap_names [list [$axi_net getName]]] \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
+unset_dont_touch $gated_cells
+size_leaves
 
 # ----------------------------------------------------------------------
 # Tap balance
