@@ -46,6 +46,7 @@ $(HOLD_DIR)/final.odb: $(HOLD_DIR)/hold.inputs
 	@mkdir -p $(HOLD_DIR)/reports
 	cp $(BUILD_DIR)/final.odb $(HOLD_DIR)/start.odb
 	$(call run_step,$(HOLD_DIR),skew,BUILD_DIR=$(HOLD_DIR) $(LAYOUT) eco/skew.tcl)
+	$(call run_step,$(HOLD_DIR),power,BUILD_DIR=$(HOLD_DIR) $(LAYOUT) eco/power.tcl)
 	$(call run_step,$(HOLD_DIR),hold,BUILD_DIR=$(HOLD_DIR) $(LAYOUT) eco/hold.tcl)
 else
 $(HOLD_DIR)/final.odb: $(HOLD_DIR)/hold.inputs
