@@ -88,3 +88,12 @@ $(VIEWS_DIR)/$(DESIGN)_TT.lib: $(VIEWS_DIR)/$(DESIGN).spef
 
 $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESIGN).spef
 	$(call VIEWS_STEP,fast,fast)
+
+# The own estimate of the clock network's power at TT, run by hand for a
+# run record (scripts/README.rst): POWER_DIR, POWER_ACTIVITY and
+# POWER_OUT are needed, POWER_DB and POWER_SPEF are optional.
+.PHONY: clock-power
+clock-power:
+	POWER_DIR=$(POWER_DIR) POWER_DB=$(or $(POWER_DB),final.odb) \
+	    POWER_SPEF=$(or $(POWER_SPEF),$(POWER_DIR)/final.spef) \
+	    POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=$(POWER_OUT) $(LAYOUT) scripts/clock_power.tcl
