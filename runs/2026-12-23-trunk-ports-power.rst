@@ -198,17 +198,15 @@ flip-flops alone.
 7. Equivalence of the trunk's netlist
 =====================================
 
-eqcheck ends without an answer on the trunk's netlists. The cause was
-found by folding: run 21's netlist with its 368 gate copies folded
-into their 408 gates proves in 45 s, inverters and all, and run 19's
-in 48 s. Each copy has a latch of its own, which eqcheck lets power up
-apart from its gate's, and the golden, with one latch a gate, has no
-such state, so no register relation is found. On a small design the
-same holds, and ``cloned_gates: allow`` (for paired registers) and
-``clock_gates: as_enables`` do not change it. ``settle_ticks: 1`` with
-``settle_on: two_clocks`` proved the small design and failed a copy
-with a wrong enable, but left run 21's netlist without an answer after
-1,020 s.
+The equivalence checker ends without an answer on the trunk's
+netlists. The cause was found by folding: run 21's netlist with its 368
+gate copies folded into their 408 gates proves in 45 s, inverters and
+all, and run 19's in 48 s. Each copy has a latch of its own, which the
+checker lets power up apart from its gate's, and the golden, with one
+latch a gate, has no such state, so no register relation is found. On
+a small design the same holds, and none of the checker's settings that
+were tried changed it on run 21's netlist (Tools, section 5 "Checks",
+lists them with their results).
 
 ``make CLOCK_STRUCTURE=trunk equiv-route`` therefore folds first:
 scripts/fold_gate_copies.py checks that every copy takes its enable
@@ -217,7 +215,7 @@ inverters, and that copy and gate are clocked from ``clk`` in its own
 sense, then moves the copies' loads to the gates and proves the folded
 netlist. A copy given another enable fails the script. On run 23's
 final netlist it folds 368 copies of 283 gates and moves 454 loads,
-and eqcheck proves the folded netlist equal to the RTL in 54 s.
+and the checker proves the folded netlist equal to the RTL in 54 s.
 
 8. Not run or not met
 =====================

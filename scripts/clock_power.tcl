@@ -13,23 +13,22 @@
 # gates, sets the activity on every pin of each clock net, and writes
 # the timer's power of the network's cells at TT.
 #
-# Environment:
-#   LAYOUT    folder with the database
-#   DB        database in it (default final.odb)
-#   SPEF      parasitics (default LAYOUT/final.spef), or "estimate" for
-#             placement estimates
-#   ACTIVITY  sign-off's activity script of a run on the same RTL
-#             (build/signoff/NAME/activity/activity.tcl)
-#   OUT       report of the network's cells; the total is printed
-#
-#   laypnr -exit scripts/clock_power.tcl
+# Environment (make clock-power sets them from its variables of the
+# same names):
+#   POWER_DIR       folder with the database
+#   POWER_DB        database in it (default final.odb)
+#   POWER_SPEF      parasitics (default POWER_DIR/final.spef), or
+#                   "estimate" for placement estimates
+#   POWER_ACTIVITY  sign-off's activity script of a run on the same RTL
+#                   (build/signoff/NAME/activity/activity.tcl)
+#   POWER_OUT       report of the network's cells; the total is printed
 #
 # On run 23 it gave 14.67 mW where sign-off's clock_power_mw is 14.29,
 # and on run 19 9.54 mW where sign-off gave 9.33, both with run 23's
 # activities: about 2.5% over sign-off's figure.
 
 source flow/common.tcl
-foreach name {LAYOUT ACTIVITY OUT} {
+foreach name {POWER_DIR POWER_ACTIVITY POWER_OUT} {
     if {![info exists ::env($name)]} {
         error "clock_power: $name is not set"
     }
@@ -38,8 +37,8 @@ define_corners typical
 foreach lib [dict get $corner_libs typical] {
     read_liberty -corner typical $lib
 }
-read_db $::env(LAYOUT)/[expr {[info exists ::env(DB)] ? $::env(DB) : "final.odb"}]
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$::env(LAYOUT)/final.spef"}]
+read_db $::env(POWER_DIR)/[expr {[info exists ::env(POWER_DB)] ? $::env(POWER_DB) : "final.odb"}]
+set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : "$::env(POWER_DIR)/final.spef"}]
 if {$spef eq "estimate"} {
     set_parasitics
     estimate_parasitics -placement
@@ -52,7 +51,7 @@ set_propagated_clock [all_clocks]
 
 # Sign-off's activities: pin or port name -> {transitions per s, duty}
 set activity [dict create]
-set file [open $::env(ACTIVITY)]
+set file [open $::env(POWER_ACTIVITY)]
 while {[gets $file line] >= 0} {
     if {[regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}} $line -> name density duty]} {
         dict set activity [string map {\\[ [ \\] ]} $name] [list $density $duty]
@@ -60,7 +59,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {![dict size $activity]} {
-    error "clock_power: no activity read from $::env(ACTIVITY)"
+    error "clock_power: no activity read from $::env(POWER_ACTIVITY)"
 }
 foreach port {clk axi_clk} {
     if {![dict exists $activity $port]} {
@@ -121,11 +120,11 @@ dict for {name net_act} $net_activity {
     }
 }
 set insts [lmap name [dict keys $cells] { sta::db_inst_to_sta [[block] findInst $name] }]
-report_power -corner typical -instances $insts > $::env(OUT)
+report_power -corner typical -instances $insts > $::env(POWER_OUT)
 
 set total 0.0
 set count 0
-set file [open $::env(OUT)]
+set file [open $::env(POWER_OUT)]
 while {[gets $file line] >= 0} {
     set fields [regexp -all -inline {\S+} $line]
     if {[llength $fields] == 5 && [string is double -strict [lindex $fields 3]]} {
