@@ -22,17 +22,24 @@ ci-front:
 	$(MAKE) xcheck
 	$(MAKE) ci-function
 
+# The flow side builds release 1.2's layout, the clock trunk, and
+# judges it after the hold ECO: the power and hold steps and the checks
+# of the netlist all work on the layout that is handed off. Runs 18 and
+# 19 of the tree builder are not built in CI.
+CI_LAYOUT := $(TRUNK)
+CI_FINAL  := $(CI_LAYOUT) LAYOUT_DIR=build/$(DESIGN)_trunk_hold CHECKS_DIR=build/$(DESIGN)_trunk_hold/checks
+
 ci-back:
-	$(MAKE) ci-flow THREADS=$(CI_THREADS)
-	$(MAKE) check
-	$(MAKE) ci-slack
-	$(MAKE) ci-route
-	$(MAKE) ci-hold THREADS=$(CI_THREADS)
-	$(MAKE) vt-check VT_INPUT=$(BUILD_DIR)/eco.def
-	$(MAKE) scan-sim THREADS=$(CI_THREADS) EQ_NETLIST=$(BUILD_DIR)/checks/eco.v
-	$(MAKE) equiv-synth
-	$(MAKE) equiv-route EQ_NETLIST=$(BUILD_DIR)/checks/eco.v
-	$(MAKE) ci-early
+	$(MAKE) $(CI_LAYOUT) ci-flow THREADS=$(CI_THREADS)
+	$(MAKE) $(CI_LAYOUT) check
+	$(MAKE) $(CI_LAYOUT) ci-slack
+	$(MAKE) $(CI_LAYOUT) ci-route
+	$(MAKE) $(CI_LAYOUT) ci-hold THREADS=$(CI_THREADS)
+	$(MAKE) $(CI_FINAL) vt-check VT_INPUT=build/$(DESIGN)_trunk_hold/final.def
+	$(MAKE) $(CI_FINAL) scan-sim THREADS=$(CI_THREADS) EQ_NETLIST=build/$(DESIGN)_trunk_hold/checks/final.v
+	$(MAKE) $(CI_LAYOUT) equiv-synth
+	$(MAKE) $(CI_FINAL) equiv-route EQ_NETLIST=build/$(DESIGN)_trunk_hold/checks/final.v
+	$(MAKE) $(CI_LAYOUT) ci-early CI_EARLY_CONFIG=signoff/mvr_trunk.toml
 
 # Reference model and generated cases
 ci-model:
@@ -66,17 +73,20 @@ ci-hold: $(HOLD_DIR)/final.odb
 	python3 scripts/check_route.py hold $(HOLD_DIR)/hold.log
 
 # Constraints and taps on the placed layout
+CI_EARLY_CONFIG ?= signoff/mvr.toml
 ci-early:
-	signoff run signoff/mvr.toml --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/ci-early
+	signoff run $(CI_EARLY_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/ci-early
 
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The whole sign-off of the handed-off layout, the hold ECO's, then the
-# project's own checks on it, on four cores as the recorded runs were
-# made. SIGNOFF_FLAGS=--record or --release is passed on.
-.PHONY: signoff signoff-own signoff-1.0 signoff-trunk
+# The whole sign-off of the handed-off layout, release 1.2's trunk
+# layout after its hold ECO, then the project's own checks and the views
+# check on it, on four cores as the recorded runs were made. Run 19 is
+# built first, since its final layout starts the frozen comparison.
+# SIGNOFF_FLAGS=--record or --release is passed on.
+.PHONY: signoff signoff-own signoff-1.0 signoff-1.1
 
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
@@ -84,15 +94,14 @@ HANDOFF_SPEF  ?= $(HANDOFF_DIR)/final.spef
 HANDOFF_CHECKS = LAYOUT_DIR=$(HANDOFF_DIR) CHECKS_DIR=$(HANDOFF_DIR)/checks
 
 signoff: hold
-	signoff run signoff/mvr_hold.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr_hold $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-own
-
-# Release 1.2 in progress: the layout with the clock trunk. Run 19 is
-# built first, since its final layout starts the frozen comparison.
-signoff-trunk: hold
 	$(MAKE) $(TRUNK) hold
 	signoff run signoff/mvr_trunk.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr_trunk $(SIGNOFF_FLAGS)
 	$(MAKE) $(TRUNK) signoff-own
+
+# Release 1.1: run 19, the hold ECO on run 18
+signoff-1.1: hold
+	signoff run signoff/mvr_hold.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr_hold $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-own
 
 # Release 1.0: run 18 as the finish stage left it
 signoff-1.0: finish
