@@ -8,7 +8,8 @@ CI_THREADS   := 4
 CI_CORES     := 8
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-front ci-back ci-model ci-function ci-flow ci-early ci-slack ci-route ci-hold
+.PHONY: ci ci-front ci-back ci-back-placed ci-back-flow ci-final ci-final-vt ci-final-scan ci-final-equiv \
+    ci-model ci-function ci-flow ci-early ci-slack ci-route ci-hold
 
 # The function checks and the flow share no files, so they run side by
 # side: sign-off on 8 cores and the flow on 4 threads. Each side's output
@@ -29,17 +30,39 @@ ci-front:
 CI_LAYOUT := $(TRUNK)
 CI_FINAL  := $(CI_LAYOUT) LAYOUT_DIR=build/$(DESIGN)_trunk_hold CHECKS_DIR=build/$(DESIGN)_trunk_hold/checks
 
+# The flow side runs to placement, then the placed layout's checks go
+# beside the rest of the flow, and the final netlist's checks run side
+# by side once the hold ECO has ended.
 ci-back:
-	$(MAKE) $(CI_LAYOUT) ci-flow THREADS=$(CI_THREADS)
-	$(MAKE) $(CI_LAYOUT) check
+	$(MAKE) $(CI_LAYOUT) place THREADS=$(CI_THREADS)
+	$(MAKE) -j 2 --output-sync=recurse ci-back-flow ci-back-placed
+
+# Beside the flow, make takes the placed database and the netlist as
+# they are (-o), so that it never writes the stages' input lists that
+# the flow's make is writing.
+CI_PLACED_OLD := -o build/$(DESIGN)_trunk/place.odb -o build/$(DESIGN)_trunk/synth.v
+CI_FINAL_OLD  := -o build/$(DESIGN)_trunk_hold/final.odb -o build/$(DESIGN)_trunk/synth.v
+
+ci-back-placed:
+	$(MAKE) $(CI_LAYOUT) $(CI_PLACED_OLD) check
 	$(MAKE) $(CI_LAYOUT) ci-slack
+	$(MAKE) $(CI_LAYOUT) ci-early CI_EARLY_CONFIG=signoff/mvr_trunk.toml
+	$(MAKE) $(CI_LAYOUT) $(CI_PLACED_OLD) equiv-synth
+
+ci-back-flow:
+	$(MAKE) $(CI_LAYOUT) ci-flow THREADS=$(CI_THREADS)
 	$(MAKE) $(CI_LAYOUT) ci-route
 	$(MAKE) $(CI_LAYOUT) ci-hold THREADS=$(CI_THREADS)
-	$(MAKE) $(CI_FINAL) vt-check VT_INPUT=build/$(DESIGN)_trunk_hold/final.def
-	$(MAKE) $(CI_FINAL) scan-sim THREADS=$(CI_THREADS) EQ_NETLIST=build/$(DESIGN)_trunk_hold/checks/final.v
-	$(MAKE) $(CI_LAYOUT) equiv-synth
-	$(MAKE) $(CI_FINAL) equiv-route EQ_NETLIST=build/$(DESIGN)_trunk_hold/checks/final.v
-	$(MAKE) $(CI_LAYOUT) ci-early CI_EARLY_CONFIG=signoff/mvr_trunk.toml
+	$(MAKE) $(CI_FINAL) $(CI_FINAL_OLD) build/$(DESIGN)_trunk_hold/checks/final.v
+	$(MAKE) -j 3 --output-sync=recurse ci-final
+
+ci-final: ci-final-vt ci-final-scan ci-final-equiv
+ci-final-vt:
+	$(MAKE) $(CI_FINAL) $(CI_FINAL_OLD) vt-check VT_INPUT=build/$(DESIGN)_trunk_hold/final.def
+ci-final-scan:
+	$(MAKE) $(CI_FINAL) $(CI_FINAL_OLD) scan-sim THREADS=2 EQ_NETLIST=build/$(DESIGN)_trunk_hold/checks/final.v
+ci-final-equiv:
+	$(MAKE) $(CI_FINAL) $(CI_FINAL_OLD) equiv-route EQ_NETLIST=build/$(DESIGN)_trunk_hold/checks/final.v
 
 # Reference model and generated cases
 ci-model:
@@ -75,7 +98,7 @@ ci-hold: $(HOLD_DIR)/final.odb
 # Constraints and taps on the placed layout
 CI_EARLY_CONFIG ?= signoff/mvr.toml
 ci-early:
-	signoff run $(CI_EARLY_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/ci-early
+	signoff run $(CI_EARLY_CONFIG) --early $(BUILD_DIR)/place.def -j 2 --out $(SIGNOFF_OUT)/ci-early
 
 # ----------------------------------------------------------------------
 # Sign-off
