@@ -360,6 +360,14 @@ registers were clocked 405 to 436 ps after the port (run 21), so the
 structure misses the aim of 300 ps at the farthest register. The run
 record on the clock trunk gives the figures and what limits them.
 
+On run 24, the fourth structure, the clock parts script reads at SS
+on the final layout a mean of 102 ps in the port's chain, 220 to 231 ps
+of run to the clock gates or leaf drivers, 47 to 67 ps of gate and
+cells below it and 31 to 38 ps of leaf net, region by region; the
+registers are clocked 406 to 459 ps after the port and the setup
+macros' clock pins up to 466 ps (run record on the lean clock trunk,
+section 5).
+
 8.6 Port registers
 ------------------
 

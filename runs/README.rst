@@ -53,6 +53,7 @@ Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SL
 21   2026-12-22  hold    +7.9      0       +6.7       n/a       0    95,622   19.9%  65.8%
 22   2026-12-22  hold    +5.5      0       +6.7       n/a       0    94,862   21.1%  65.7%
 23   2026-12-23  hold    +13.1     0       +6.7       n/a       0    95,622   19.9%  65.8%
+24   2026-12-23  hold    +12.0     0       +6.8       n/a       0    95,566   6.9%   65.3%
 ===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
 
 2. Runs
@@ -152,6 +153,14 @@ The runs are described below, with what changed from the one before.
     on input paths and power on the clock trunk). Sign-off: setup
     +15.3 ps at SS, hold +6.4 ps at FF, power 183.15 mW against the
     178.47 mW goal.
+24. Fourth trunk structure, the lean trunk (run record on the lean
+    clock trunk): clock gate copies only for groups of 8 registers or
+    more, leaves sized by slew and arrival, the gated trees held while
+    the taps' trees are built; on the routed layout a power step gives
+    12,423 SLVT cells their LVT twin, and the hold ECO keeps 12 ps of
+    setup. Sign-off (whole run with ``--record``, SIGNOFF PASS): setup
+    +12.0 ps at SS, hold +6.4 ps at FF, power 177.50 mW, clock network
+    9.29 mW, skew 47.8 ps at SS, 2,784 hold cells. Release 1.2's layout.
 
 3. Sign-off
 ===========
@@ -161,7 +170,17 @@ records on the sign-off of routed layouts (runs 7 and 9), on the whole
 runs of runs 14 to 16 in the history of this file, and on the sign-off
 of run 18 (release 1.0). Figures that rest on the SRAMs' timing views
 are estimates, because those views are typical only. The picture
-runs/layout.png shows run 19, drawn by ``make hold``.
+runs/layout.png shows run 19, drawn by ``make hold``, and
+runs/layout_trunk.png shows run 24 with its trunk and taps, drawn by
+``make CLOCK_STRUCTURE=trunk hold``.
+
+Run 24 is judged by signoff/mvr_trunk.toml. Its whole run with
+``--record`` (``signoff run signoff/mvr_trunk.toml -j 4 --record`` on
+the build of commit e8c6b94's flow) wrote the ``mvr_trunk`` rows of
+runs/signoff.csv and ended in SIGNOFF PASS with 29 checks passed and
+antenna, rebuilt, levels, faults and record not applicable; the run
+record on the lean clock trunk, section 4, has the excerpt. Its release
+run had not ended when this table was last written.
 
 Run 19 is judged by its own configuration, signoff/mvr_hold.toml. The
 whole run with ``--record`` was ``make signoff SIGNOFF_FLAGS=--record``
