@@ -266,10 +266,11 @@ hold ECO. Three targets of the release are not met by any of them:
   15 ps more (section 2).
 - Insertion at the farthest register of 300 ps or less: 459.1 ps on
   run 24 (465.5 ps at an SRAM clock pin) and 435.7 ps at best (run
-  21); run 19 has 384.7 ps. Routed,
-  the H-tree from the west-edge port takes 220 to 230 ps to the tap
-  outputs at SS and the gate and leaf levels below them 95 to 105 ps
-  more, on a 322 um wide core.
+  21); run 19 has 384.7 ps. Routed, at SS, the port's chain takes
+  102 ps, the run from there through the H-tree and the taps' trees
+  to the clock gates and leaf drivers 220 to 231 ps, and the gate and
+  leaf levels 80 to 105 ps more, on a 322 um wide core fed from its
+  west edge.
 - Hold cells, 2,000 or fewer: 2,784 on run 24, 2,517 at best (run 22).
   838 of them pad the SRAMs' write data, whose hold the macros' model
   sets at every corner, and about 1,500 pad functional data inputs
