@@ -16,6 +16,10 @@ ECO of release 1.1 on routed run 18, which the whole sign-off run
 passed (section 10). The ECO only added hold cells, so the outline,
 pins and clock figures of run 18 hold for it unchanged. Run numbers are
 those of the run table in runs/.
+Release 1.2, run 24, lays the block out again with its own clock trunk
+and the same outline, pins and pin order; its whole sign-off run passed
+with ``--record``, but its release run has not, so these notes describe
+release 1.1 until it does.
 
 The main figures of the block are listed below.
 
