@@ -247,9 +247,10 @@ the Vt check (SLVT 6.9%, limit 32%), the clock report at SS, TT and FF
 (figures above), the scan shift simulation (16 chains, 4,114 bits, 0
 wrong), the equivalence proof of the final netlist with its 107 gate
 copies folded into 76 gates (EQUIVALENT in 68 s), the floorplan check
-and the views check (PASS, 0 misses; the ``axi_clk`` reference register
-lies 1.0 ps from the timer session's mean at SS, within the 2 ps bound
-that run 23 missed). All passed.
+and the views check (PASS, 0 misses; the delivered ``axi_clk``
+reference register is clocked 1.0 ps from the one that the check's
+sign-off timer session picks at SS, within the 2 ps bound that run 23
+missed). All passed.
 
 7. Targets not met, and what limits them
 ========================================
