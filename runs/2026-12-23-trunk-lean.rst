@@ -282,7 +282,10 @@ hold ECO. Three targets of the release are not met by any of them:
 8. Not run
 ==========
 
-- The release run (``--release``) of this configuration and
-  ``make signoff`` from a clean checkout had not ended when this record
-  was written.
+- ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+  915e215 with an empty build folder rebuilt run 18 (ECO DEF 27c33a68,
+  final DEF c75c594b), run 19 (c445f607) and run 24 (clock stage DEF
+  be6c6f42, final DEF 5d73c0d3) byte for byte, but its release run of
+  signoff/mvr_trunk.toml had not ended when this record was written,
+  and its own checks had not started.
 - Sign-off's skew figures at TT and FF were not kept for run 19.

@@ -179,8 +179,11 @@ Run 24 is judged by signoff/mvr_trunk.toml. Its whole run with
 the build of commit e8c6b94's flow) wrote the ``mvr_trunk`` rows of
 runs/signoff.csv and ended in SIGNOFF PASS with 29 checks passed and
 antenna, rebuilt, levels, faults and record not applicable; the run
-record on the lean clock trunk, section 4, has the excerpt. Its release
-run had not ended when this table was last written.
+record on the lean clock trunk, section 4, has the excerpt. ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 915e215
+rebuilt runs 18, 19 and 24 byte for byte (final DEF of run 24
+5d73c0d3); its release run had not ended when this table was last
+written.
 
 Run 19 is judged by its own configuration, signoff/mvr_hold.toml. The
 whole run with ``--record`` was ``make signoff SIGNOFF_FLAGS=--record``
