@@ -88,7 +88,7 @@ Hold buffers                       9,136         2,775
 Cells, routed                      100,347       94,889
 Utilization                        66.2%         65.4%
 SLVT share                         17.2%         19.4%
-Scan ends under margin, tree stage 900           155
+Scan ends under margin, tree       900           155
 Setup WNS, SS, flow (ps)           +12.9         +10.7
 Hold WNS, FF, flow (ps)            +7.6          +7.1
 clk insertion, SS (ps)             339 to 385    341 to 385

@@ -84,14 +84,14 @@ slew at SS stays within 60 ps. A single clock buffer at one register
 was also provided for, and was not needed. The four leaves changed as
 listed (ps, flow view).
 
-===============================================  =========  ===========  ===========  ===========
-Leaf driver                                      Registers  Size         Setup SS     Hold FF
-===============================================  =========  ===========  ===========  ===========
-clkbuf_leaf_22_clk_node_c0010_net                32         x12f to x8   +2.9, +12.4  +14.6, +9.1
-clkbuf_0__024793__clk_node_c0111_net             10         x12f to x8   +3.5, +14.8  +23.3, +18.0
-clkbuf_leaf_25_clk_node_c0010_net                16         x8 to x4     +7.1, +15.9  +22.3, +15.3
-clkbuf_leaf_27_clk_node_c0010_net                29         x12f to x10  +10.0, +14.9 +9.9, +7.2
-===============================================  =========  ===========  ===========  ===========
+===============================================  =========  ===========  ============  ===========
+Leaf driver                                      Registers  Size         Setup SS      Hold FF
+===============================================  =========  ===========  ============  ===========
+clkbuf_leaf_22_clk_node_c0010_net                32         x12f to x8   +2.9, +12.4   +14.6, +9.1
+clkbuf_0__024793__clk_node_c0111_net             10         x12f to x8   +3.5, +14.8   +23.3, +18.0
+clkbuf_leaf_25_clk_node_c0010_net                16         x8 to x4     +7.1, +15.9   +22.3, +15.3
+clkbuf_leaf_27_clk_node_c0010_net                29         x12f to x10  +10.0, +14.9  +9.9, +7.2
+===============================================  =========  ===========  ============  ===========
 
 The hold ECO then added 21 cells and resized 3 in two rounds, with no
 cell moved, and the flow ended at +13.1 ps of setup at SS and +6.7 ps
