@@ -11,38 +11,45 @@ Insulator-MVR is hardened as one flat ASAP7 block (level ``mvr``) at
 1.41 GHz, with 18 SRAM macros and three reconstruction lanes. The RT
 core places it as a hard macro, connects its south and west edge pins,
 times it with the views of section 1 and feeds its supply from bumps
-that land on its M9 straps. The layout at hand-off is run 19, the hold
-ECO of release 1.1 on routed run 18, which the whole sign-off run
-passed (section 10). The ECO only added hold cells, so the outline,
-pins and clock figures of run 18 hold for it unchanged. Run numbers are
-those of the run table in runs/.
-Release 1.2, run 24, lays the block out again with its own clock trunk
-and the same outline, pins and pin order; its whole sign-off run passed
-with ``--record``, but its release run has not, so these notes describe
-release 1.1 until it does.
+that land on its M9 straps. The layout at hand-off is run 24 of release
+1.2: the block laid out again on the released RTL with its own clock
+trunk (microarchitecture document, section 8), a power step that gives
+SLVT cells with setup to spare their LVT twins, and a hold ECO. Its
+outline, pins and pin order are those of release 1.1's run 19, as
+sign-off's frozen check found, and the same floorplan scripts build its
+slice grids and power grid.
+The whole sign-off run with ``--record`` and the release run passed on
+it (section 10). A figure marked 18 or 19 is from an earlier release
+and holds for run 24 because the item did not change; every other
+figure is run 24's. Run numbers are those of the run table in runs/.
+Release 1.1 (run 19) can still be built with ``make hold``; the
+release notes name the commits that describe it.
 
 The main figures of the block are listed below.
 
 ==============================  ==============================  ======
 Figure                          Value                           Run
 ==============================  ==============================  ======
-Die (outline)                   324.54 x 163.35 um              19
-Core                            322.38 x 161.19 um, 1.08 um     19
+Die (outline)                   324.54 x 163.35 um              24
+Core                            322.38 x 161.19 um, 1.08 um     24
                                 inside the die on every side
-Cells, routed                   94,906, not counting taps       19
+Cells, placed                   95,566, not counting taps       24
                                 and fillers
-Scan flip-flops                 22,670                          19
-Setup WNS, SS, func             +8.95 ps (sign-off)             19
-Hold WNS, worst corner          +6.75 ps at FF, both modes      19
+Scan flip-flops                 22,670                          24
+Setup WNS, SS, func             +12.04 ps (sign-off)            24
+Hold WNS, worst corner          +6.44 ps at FF, both modes      24
                                 (sign-off)
+Power, TT, workload             177.50 mW (sign-off)            24
 ==============================  ==============================  ======
 
 1. Views
 ========
 
-``make views`` writes the hand-off views of the layout at hand-off to
-$(HANDOFF_DIR)/views/, by default build/mvr_hold/views/, the folder of
-the hold ECO. They are listed below.
+``make CLOCK_STRUCTURE=trunk views`` writes the hand-off views of run
+24 to build/mvr_trunk_hold/views/, the folder of its hold ECO, and
+``make CLOCK_STRUCTURE=trunk views-check`` checks them (it passed on
+run 24 with 0 misses). Without ``CLOCK_STRUCTURE``, both work on
+release 1.1's run 19 in build/mvr_hold. The views are listed below.
 
 ==============  ==============================================  ===================
 File            Content                                         Corner or mode
@@ -145,9 +152,16 @@ at the source, enters on its own port and rises with every second
 rising edge of ``clk``. The constraints declare it as a clock generated
 from the ``clk`` port with no source latency of its own, so every
 crossing is timed as a single-cycle path with the rising edges of the
-two ports taken as coincident. Inside the block a delay chain at the
-``axi_clk`` port brings that tree to the ``clk`` insertion delay at the
-crossing registers. The clock figures are listed below.
+two ports taken as coincident. Inside the block ``clk`` enters a
+trunk at the west-edge port: six fixed inverters, through an H-tree,
+to 16 taps, a tree below each tap to the clock gates and their copies,
+and a leaf level to the registers (microarchitecture document, section
+8). ``axi_clk`` keeps a small tree of its own behind a delay chain at
+its port. On run 24 its registers are clocked 34 to 65 ps before the
+mean ``clk`` register, by the corner and the script (tables below);
+the crossing paths are timed as single-cycle paths at every corner in
+sign-off and pass.
+The clock figures are listed below.
 
 =====================  ===========================  ===========================
 Figure                 ``clk``                      ``axi_clk``
@@ -171,31 +185,37 @@ The insertion delay is the clock arrival at the block's registers,
 counted from the clock port. The parent balances the registers that
 exchange data with the block against it. The project's clock script
 gives the late arrival (5% derate included) at every flip-flop on the
-flow's extracted parasitics, and the figures of run 18 are listed
+flow's extracted parasitics, and the figures of run 24 are listed
 below as mean, with the range in brackets.
 
 ======  ===========================  ===========================
 Corner  ``clk`` (ps)                 ``axi_clk`` (ps)
 ======  ===========================  ===========================
-SS      358.4 (340.9 to 385.4)       394.4 (390.7 to 396.8)
-TT      266.1 (255.7 to 284.6)       289.8 (288.6 to 291.3)
-FF      214.0 (202.8 to 232.9)       228.7 (227.9 to 230.1)
+SS      425.1 (406.3 to 459.1)       370.1 (364.9 to 385.7)
+TT      330.1 (315.6 to 352.9)       270.4 (264.8 to 284.6)
+FF      277.1 (264.4 to 294.4)       212.1 (206.6 to 225.3)
 ======  ===========================  ===========================
 
-Sign-off's own mean register arrival, from which the port budgets
-count, is listed below (run 18, whole sign-off run).
+The 18 SRAM clock pins are clocked 386.6 to 465.5 ps after the ``clk``
+port at SS by the same script. Sign-off's own mean register arrival,
+from which the port budgets count, is listed below (run 24, whole
+sign-off run).
 
 ======  ============  ================
 Corner  ``clk`` (ps)  ``axi_clk`` (ps)
 ======  ============  ================
-SS      329.8         376.7
-TT      246.1         275.8
-FF      198.8         217.2
+SS      385.3         351.2
+TT      299.4         255.5
+FF      251.3         200.0
 ======  ============  ================
 
 Sign-off allows a port register to be clocked at most 35.45 ps from
-the mean at SS. Its clock check passed on run 18 with 13.5 ps at the
-worst port register and 44.8 ps of skew over all registers.
+the mean at SS. Its clock check passed on run 24 with 14.1 ps at the
+worst port register and 47.8 ps of skew over all registers at SS
+(34.3 ps at TT, 27.8 ps at FF). Release 1.1's ``clk`` tree, the tree
+builder's, was clocked 329.8 ps after the port at SS by sign-off's
+mean (run 18); the trunk adds about 55 ps and gave no lower skew at
+the clock power of release 1.1 (section 10).
 
 4. Port budgets
 ===============
@@ -230,7 +250,7 @@ Every port, shift   all                         both       2,000        2,979
 
 The minimum input and output delay is 0 ps on every port (section 9).
 Sign-off met setup on every port path with these budgets, with a worst
-slack of +9.0 ps at SS over the whole block (run 18). Another timer
+slack of +12.04 ps at SS over the whole block (run 24). Another timer
 can choose another reference register, and sign-off read the fill
 port's paths 5 to 7 ps worse than the flow for that reason (run 9).
 
@@ -304,8 +324,9 @@ scan_in[n] to scan_out[n], and its last cell drives scan_out[n] through
 a buffer. A chain that passes from ``axi_clk`` to ``clk`` holds a lockup
 latch at the crossing. Each cell passes its bit on from QN, so a chain
 of an odd number of cells inverts. The 63 ``axi_clk`` flip-flops lead
-chains 6 and 11 to 15. The chains traced in run 18's final netlist by
-the project's scan chain check are listed below.
+chains 6 and 11 to 15. The chains traced in run 24's final netlist by
+the project's scan chain check are listed below; they are those of
+run 18.
 
 =========  ============  =======  ==============  ==============
 Chains     Length        Lockup   Clocks          scan_out
@@ -345,7 +366,7 @@ settled one shift period ahead of the next clock edge. A launch or
 capture at the functional clock with scan_en changing in between is not
 supported.
 
-The scan shift simulation passes through all 16 chains of run 18's
+The scan shift simulation passes through all 16 chains of run 24's
 final netlist (4,114 bits, 0 wrong).
 
 7. Power
@@ -394,10 +415,11 @@ below.
 Figure                                 VDD         VSS         Run
 =====================================  ==========  ==========  ========================
 Limit, all levels together             2.5%        2.5%
-Block's drop from the feed points      1.22%       1.54%       18, sign-off ``ir``
-Left for the levels above              1.28%       0.96%       derived from run 18
-Power at TT, sustained workload        178.5 mW                18, sign-off ``power``
-Macros within it                       130.8 mW                18, sign-off ``power``
+Block's drop from the feed points      1.22%       1.47%       24, sign-off ``ir``
+Left for the levels above              1.28%       1.03%       derived from run 24
+Power at TT, sustained workload        177.5 mW                24, sign-off ``power``
+Macros within it                       130.7 mW                24, sign-off ``power``
+Clock network within it                9.3 mW                  24, sign-off ``power``
 =====================================  ==========  ==========  ========================
 
 The macros carry no power data, so the power and IR figures rest on the
@@ -410,7 +432,7 @@ view gives.
 
 The block's signals use M1 to M7, and M8 and M9 carry only its power
 grid. The LEF abstract obstructs every layer from M1 to M9 over the
-whole outline (views of run 18), so nothing of the parent may route
+whole outline (views of run 24), so nothing of the parent may route
 over the block on M1 to M7, and M8 and M9 hold the block's straps.
 The layers are listed below.
 
@@ -451,17 +473,18 @@ Figure                                     Value                               R
 =========================================  ==================================  ======
 Minimum input and output delay             0 ps
 Hold uncertainty                           8 ps
-Worst hold, FF, both modes                 +6.75 ps, a lane's ring register    19
-Worst hold, TT / SS                        +9.02 / +12.63 ps                   19
-Worst hold, SRAM write data / address, FF  +7.52 / +8.97 ps                    19
-Ends under 8 ps at FF, each mode           63 (3 SRAM write data, 7 scan,      19
-                                           53 functional)
+Worst hold, FF, both modes                 +6.44 ps, a row macro's write data  24
+Worst hold, TT / SS                        +12.36 / +16.01 ps                  24
+Worst hold, SRAM write data / address, FF  +6.44 / +6.90 ps                    24
+Ends under 8 ps at FF, each mode           42 (5 SRAM write data, 3 SRAM       24
+                                           address, 7 scan, 10 port,
+                                           17 functional)
 =========================================  ==================================  ======
 
 A parent that times the block flat reads hold inside a block 4 to 6 ps
-worse than the block alone. Release 1.1 therefore keeps at least 6 ps of
-hold at every end of the block in sign-off, in both modes and at every
-corner. Release 1.0 kept +4.3 ps at a row macro's write data, and its
+worse than the block alone. Releases 1.1 and 1.2 therefore keep at least
+6 ps of hold at every end of the block in sign-off, in both modes and at
+every corner. Release 1.0 kept +4.3 ps at a row macro's write data, and its
 SPEF left out the via resistances, which read that end 2.5 ps better
 (run record on the hold ECO).
 
@@ -475,38 +498,47 @@ SRAM read paths and the hold of the SRAM write data, is an estimate.
 10. Open items and limitations
 ==============================
 
-The block is signed off on run 19, the hold ECO on run 18 (whole
-sign-off run and release run, SIGNOFF PASS). Figures marked 18 are
-unchanged by the ECO but for those in section 9.
+The block is signed off on run 24, release 1.2's layout (whole
+sign-off run with ``--record`` and release run, SIGNOFF PASS; release
+notes, section 1). Figures marked 18 are of items that run 24 keeps
+unchanged, as stated in the sections above.
 The open items and known limitations are listed below.
 
 ===  ================================================  ==============================  ======
 No.  Item                                              Figure                          Run
 ===  ================================================  ==============================  ======
-1    The DRC deck judges a sample of windows in each   113 of 561 windows a run,       18
+1    The DRC deck judges a sample of windows in each   113 of 561 windows a run,       24
      run. Two more draws are recorded in the run       0 markers in judged rules
      record on the sign-off of run 18.
-2    DRC markers in rules that stock blocks break      167,429 markers in 13 rules     18
+2    DRC markers in rules that stock blocks break      164,607 markers in 13 rules     24
      too are not judged.
-3    LVS traces the GDS's metal to the cells' pins;    7 of 7 items passed             18
+3    LVS traces the GDS's metal to the cells' pins;    7 of 7 items passed             24
      the kit has no LVS deck and no device is
      extracted.
-4    Antenna rules are not checked, because the kit    not applicable                  18
+4    Antenna rules are not checked, because the kit    not applicable                  24
      has none.
-5    Hold keeps 6 ps for flat timing at the parent;    +6.75 ps at FF; 63 ends under   19
+5    Hold keeps 6 ps for flat timing at the parent;    +6.44 ps at FF; 42 ends under   24
      ends near it are listed in section 9.             8 ps in each mode
-6    Clock skew over all registers is above the        44.8 ps at SS                   18
+6    Clock skew over all registers is above the        47.8 ps at SS (sign-off)        24
      plan's 30 ps.
-7    The GDS holds no layout of the SRAM macros,       18 macros                       18
+7    ``clk`` insertion is above the aim of 300 ps at   459.1 ps at SS, 465.5 ps at     24
+     the farthest register (section 3).                an SRAM clock pin
+8    Hold cells are above the aim of 2,000.            2,784, 838 of them at SRAM      24
+                                                       write data
+9    The GDS holds no layout of the SRAM macros,       18 macros                       24
      only their outline and pins.
-8    SRAM timing is typical only, and macro power is   10% derate, 5 or 2 mW a         all
+10   SRAM timing is typical only, and macro power is   10% derate, 5 or 2 mW a         all
      estimated (section 9).                            macro
-9    scan_en paths are timed only by the layout        7 ``clk`` or 3 ``axi_clk``      all
+11   scan_en paths are timed only by the layout        7 ``clk`` or 3 ``axi_clk``      all
      flow's constraints, not by sign-off.              cycles of setup
-10   Timers differ in the reference register they      within 3.6 ps of sign-off's     18
-     choose, which moves port slack.                   mean at SS
-11   The Liberty views' clock-to-output arcs are at    5% at the parent                18
+12   Timers differ in the reference register they      delivered ones within 1.2 ps    24
+     choose, which moves port slack.                   of the mean at every corner
+13   The Liberty views' clock-to-output arcs are at    5% at the parent                24
      nominal delay and take the parent's derate.
-12   The block is larger than the plan's estimate.     94,889 routed cells against     18
+14   The block is larger than the plan's estimate.     95,566 placed cells against     24
                                                        about 76,000
 ===  ================================================  ==============================  ======
+
+The run record on the lean clock trunk (section 7) gives the best
+figure of each clock target over the five structures tried and what
+limits it.

@@ -249,9 +249,10 @@ reset input into the domain's active-high synchronous ``rst``.
 8. Clock distribution
 =====================
 
-This section describes the ``clk`` distribution of release 1.2, which
-is in progress (``make CLOCK_STRUCTURE=trunk``, runs 20 to 24). Runs
-18 and 19 leave the whole tree to the tree builder. The trunk variant
+This section describes the ``clk`` distribution of release 1.2
+(``make CLOCK_STRUCTURE=trunk``), built in runs 20 to 24; run 24 is the
+release's layout. Runs 18 and 19, releases 1.0 and 1.1, leave the
+whole tree to the tree builder. The trunk variant
 builds the upper part by script in the clock tree stage
 (flow/trunk.tcl), and the builder works below the taps only.
 

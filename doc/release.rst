@@ -12,7 +12,129 @@ as one flat ASAP7 block at 1.41 GHz, with 18 SRAM macros and three
 reconstruction lanes. A release is named by the commits that define it.
 The repository holds no tags.
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is run 24 of the run table: the block laid out again on the
+released RTL with a clock trunk of its own (microarchitecture document,
+section 8), a power step after routing that gives SLVT cells with
+setup to spare their LVT twins, and a hold ECO that keeps 12 ps of
+setup. Outline, pins and pin order are those of release 1.1, so the
+RT core's floorplan and abstract do not change. It is a clock and
+power job: the clock network draws 9.29 mW against 9.33 mW and the
+block 177.50 mW against 178.47 mW, with more setup margin (+12.04 ps
+against +8.95 ps) and hold kept above 6 ps (+6.44 ps at FF). Three of
+its clock targets are not met (section 1.3).
+
+1.1 Content
+-----------
+
+The release is defined by the commits below.
+
+======================  ==========  ==============================================
+Item                    Commit      Note
+======================  ==========  ==============================================
+RTL, testbench          ae226a2,    unchanged since release 1.0, equal to the
+                        0ce3e51     released copies (sign-off's lock check)
+Clock trunk             ad7e5a8,    ``CLOCK_STRUCTURE=trunk``, flow/trunk.tcl;
+                        e8c6b94     the lean trunk of run 24
+Power and hold steps    e8c6b94     eco/power.tcl, eco/hold.tcl with a setup
+                                    margin for the trunk
+Layout (run 24)         e8c6b94     ``make CLOCK_STRUCTURE=trunk hold``, final
+                                    DEF 5d73c0d3
+Sign-off configuration  3b19c78     signoff/mvr_trunk.toml, ``[frozen]`` from
+                                    run 19
+Sign-off record         915e215     runs/signoff.csv, rows ``mvr_trunk``
+CI and make signoff     d92b15d     CI builds the trunk layout; ``make signoff``
+                                    judges release 1.2
+Release notes           this one    the commit that adds release 1.2 here
+======================  ==========  ==============================================
+
+The layout is built in build/mvr_trunk and build/mvr_trunk_hold, beside
+runs 18 and 19, which ``make finish`` and ``make hold`` still rebuild
+byte for byte (ECO DEF 27c33a68, final DEFs c75c594b and c445f607).
+``make CLOCK_STRUCTURE=trunk views`` writes the hand-off views of run 24
+into build/mvr_trunk_hold/views, and ``make CLOCK_STRUCTURE=trunk
+views-check`` checks them (integration notes, section 1).
+
+1.2 Sign-off
+------------
+
+The whole run with ``--record`` was ``signoff run
+signoff/mvr_trunk.toml -j 4 --record`` on run 24 as built by commit
+e8c6b94's flow (signoff 1.6d). It ended in SIGNOFF PASS with 29 checks passed
+(antenna, rebuilt, levels, faults and record not applicable) and wrote
+the ``mvr_trunk`` rows of runs/signoff.csv, committed as 915e215 (run
+record on the lean clock trunk, section 4).
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release``, run as
+a new user would, in a clean clone of commit 679bb4c with an empty
+build folder and an empty HOME (signoff 1.6d, 4 sign-off cores). It
+rebuilt run 18 (ECO DEF 27c33a68, final DEF c75c594b), run 19 (final
+DEF c445f607) and run 24 (clock stage DEF be6c6f42, final DEF
+5d73c0d3) byte for byte, and its release run of signoff/mvr_trunk.toml
+ended in SIGNOFF PASS: 30 checks passed, antenna, rebuilt, levels and
+faults not applicable, record 16 of 16, goals 7 of 7, nothing left
+unrun. Its recorded figures equal the ``mvr_trunk`` rows of
+runs/signoff.csv at their recorded precision. The own checks and the
+views check passed after it (X-checks of the RTL and the routed
+netlist, SLVT share 6.9%, the clock report, scan shift of 16 chains
+with 0 wrong bits, routed netlist equivalent to the RTL, the floorplan
+check with 3,483 slice flops on their sites, and the views check with
+0 misses). make ended with exit status 0 after 115 minutes, 84 of them
+in sign-off. The run record on the lean clock trunk (section 8) has
+the excerpt. An earlier release run of the same layout, in a clean
+clone of commit dab6b07, also ended in SIGNOFF PASS with the same
+figures, but the machine was replaced during its own checks and its
+logs were lost with the build folder; the run above repeats it whole.
+
+The main figures are listed below against release 1.1's run 19; the
+run record on the lean clock trunk (section 5) gives the whole table.
+Hold cells are counted by scripts/hold_cells.py and the SLVT share by
+the Vt check; every other figure is sign-off's.
+
+==============================  ==================  ==================
+Figure                          Run 19              Run 24
+==============================  ==================  ==================
+Setup WNS, func, SS             +8.95 ps            +12.04 ps
+Hold WNS, FF, both modes        +6.75 ps            +6.44 ps
+Hold WNS, TT / SS               +9.02 / +12.63 ps   +12.36 / +16.01 ps
+clk skew, SS / TT / FF          44.8 ps / n/r /     47.8 / 34.3 /
+                                n/r                 27.8 ps
+Port register skew, clk, SS     13.5 ps             14.1 ps
+Power, TT, workload             178.47 mW           177.50 mW
+Clock network power, TT         9.33 mW             9.29 mW
+Static IR drop, VDD / VSS       1.22% / 1.54%       1.22% / 1.47%
+Cells, placed                   94,906              95,566
+Hold cells                      2,792               2,784
+SLVT share                      19.3%               6.9%
+Wire                            829,154 um          807,050 um
+==============================  ==================  ==================
+
+n/r: not kept for run 19.
+
+1.3 Open items
+--------------
+
+The release has no open sign-off item, and signoff/pending is empty.
+Three of the release's clock targets are missed after five structures
+(runs 20 to 24), each with its best figure and its cause in the run
+record on the lean clock trunk (section 7) and in the README's open
+items:
+
+- ``clk`` skew at SS: 47.8 ps by sign-off against 30 ps (best trunk
+  31.2 ps by the clock report, runs 21 and 23, at 14.3 mW of clock
+  power);
+- ``clk`` insertion at the farthest register: 459.1 ps at SS against
+  300 ps (best 435.7 ps, run 21);
+- hold cells: 2,784 against 2,000 (best 2,517, run 22), 838 of them at
+  the SRAMs' write data.
+
+The limitations of release 1.1 stand, and the integration notes list
+them (section 10).
+
+
+2. Release 1.1
 ==============
 
 Release 1.1 is run 19 of the run table, a hold ECO on release 1.0's
@@ -21,7 +143,7 @@ of hold in sign-off, in both modes and at every corner, where run 18
 kept +4.3 ps at FF (run record on the hold ECO). Logic, placement,
 clock tree and pins are those of run 18.
 
-1.1 Content
+2.1 Content
 -----------
 
 The release is defined by the commits below.
@@ -47,7 +169,7 @@ via resistances, the extraction that sign-off makes, where release 1.0
 shipped the layout tool's, which leaves them out (integration notes,
 section 1).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The whole run with ``--record`` was ``make signoff
@@ -69,7 +191,7 @@ README's: hold +6.75 ps at FF in both modes (+9.02 TT, +12.63 SS),
 setup +8.95 ps at SS, frozen 17 cells added, 0 moved, 31 nets
 rerouted. Commits after d649b1d change documents only.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The release has no open sign-off item, and signoff/pending is empty.
@@ -77,12 +199,12 @@ The limitations of release 1.0 below stand, but for hold, and the
 integration notes list them (section 10).
 
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is routed run 18 of the run table in runs/.
 
-2.1 Content
+3.1 Content
 -----------
 
 The release is defined by the commits below.
@@ -106,7 +228,7 @@ the filled and merged GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlists for timing and for LVS, the SPEF and the stand-alone SDC of
 both modes.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Two whole runs of the sign-off command judged run 18, both in the
@@ -141,7 +263,7 @@ netlist, the Vt share, the clock report at SS, TT and FF, the scan
 shift simulation through all 16 chains, the equivalence proof of the
 routed netlist, the floorplan check and the views check.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The release has no open sign-off item, and signoff/pending is empty.

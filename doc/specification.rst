@@ -473,6 +473,8 @@ three lanes (run 11), 84,245 after the first change since the freeze
 (run 13) and 84,115 after the second (run 18). After the clock trees,
 hold repair and the ECO stage, the routed block of run 18 holds 94,889
 cells besides its taps and the fill, 2,775 of them hold buffers.
+Release 1.2's run 24, with the clock trunk and a hold ECO, holds 95,566
+placed cells, 2,784 of them hold cells.
 
 10. Sign-off
 ============
@@ -481,7 +483,11 @@ The block is flat, so the sign-off command's timing is the flat
 timing; no separate flat-timing script is needed. Routed run 18 is
 signed off: the whole sign-off run in both modes at SS, TT and FF ended
 in SIGNOFF PASS, and the project's own checks passed on it (run record
-on the sign-off of run 18).
+on the sign-off of run 18). Release 1.1 (run 19, a hold ECO on run 18)
+and release 1.2 (run 24, the same RTL laid out again with a clock
+trunk) were signed off in the same way, each with a whole run with
+``--record`` and a release run (Insulator-MVR releases, sections 1 and
+2).
 
 11. RTL freeze
 ==============

@@ -279,13 +279,65 @@ hold ECO. Three targets of the release are not met by any of them:
   5% derate takes 10 to 25 ps of their hold (the clock parts report's
   derate share at FF).
 
-8. Not run
+8. Release run
+==============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean clone of commit
+679bb4c with an empty build folder and an empty HOME, from 19:14 to
+21:09 UTC on 2026-12-23 (115 minutes, make's exit status 0). The flow
+rebuilt run 18 (ECO DEF sha256 27c33a68, final DEF c75c594b), run 19
+(final DEF c445f607) and run 24 (clock stage DEF be6c6f42, final DEF
+5d73c0d3) byte for byte in 10 minutes. Sign-off's release run of
+signoff/mvr_trunk.toml on 4 cores took 5,012 s and ended as below
+(excerpt; notes left out):
+
+::
+
+    signoff 1.6d: mvr_trunk (block, asap7); logs in build/signoff/mvr_trunk
+    PASS  frozen       3 of 3 items passed, 266 s
+    PASS  equiv        6 of 6 items passed, 324 s
+    PASS  lvs          7 of 7 items passed, 539 s
+    PASS  coverage     4 of 4 items passed, 1221 s
+    PASS  bench        14 of 14 items passed, 1601 s
+    PASS  power        4 of 4 items passed, 1864 s
+    PASS  slack        36 of 36 items passed, 2292 s
+    PASS  ir           2 of 2 items passed, 2829 s
+    PASS  drc          3 of 3 items passed, 4568 s
+    PASS  clocks       16 of 16 items passed, 4885 s
+    PASS  mutants      2 of 2 items passed, 5012 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mvr_trunk: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report gives verdict PASS, release true and no check left unrun.
+Setup +12.035 ps at SS, hold +6.436 ps at FF (+12.364 TT, +16.013 SS),
+``clk`` skew 47.8 ps at SS, port register skew 14.1 ps, power
+177.50 mW with 9.29 mW of clock network, IR drop 1.47% (VSS), 95,566
+placed cells: the figures of section 4, and equal to the ``mvr_trunk``
+rows of runs/signoff.csv at their recorded precision. The own checks
+then passed on the rebuilt run 24:
+
+::
+
+    xcheck: PASS
+    vt_share: SLVT 6.9% of 95566 cells, at most 32% (build/mvr_trunk_hold/final.def)
+    clock_report: clk SS insertion 406 to 459 ps, skew 53 ps (22607 flops); axi_clk SS insertion 365 to 386 ps, skew 21 ps (63 flops)
+    scan_sim: 16 chains, 1416 to 1417 cells, 4114 bits compared, 0 wrong, 0 unknown
+    scan_sim: PASS
+    xcheck: PASS
+    equiv-route: EQUIVALENT in 34 s, 18 macros compared at their pins (build/mvr_trunk_hold/checks/folded.v)
+    check_floorplan: all targets met in build/mvr_trunk/place.def
+    views check: PASS, 0 misses
+
+An earlier release run in a clean clone of commit dab6b07 (the same
+layout, docs-only changes since) had ended in the same SIGNOFF PASS
+with the same figures; the machine was replaced while its own checks
+ran, and its logs went with the build folder, so the run above was
+made whole again. A clean clone of commit 915e215 before it rebuilt
+the same DEFs byte for byte, and its release run was cut off before
+it ended.
+
+9. Not run
 ==========
 
-- ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
-  915e215 with an empty build folder rebuilt run 18 (ECO DEF 27c33a68,
-  final DEF c75c594b), run 19 (c445f607) and run 24 (clock stage DEF
-  be6c6f42, final DEF 5d73c0d3) byte for byte, but its release run of
-  signoff/mvr_trunk.toml had not ended when this record was written,
-  and its own checks had not started.
 - Sign-off's skew figures at TT and FF were not kept for run 19.

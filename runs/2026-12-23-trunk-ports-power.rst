@@ -3,9 +3,9 @@
 .. Input paths, power and equivalence on the clock trunk
 .. ----------------------------------------------------------------------
 
-===================================================
+====================================================
 Run record: input paths and power on the clock trunk
-===================================================
+====================================================
 
 Run 23 is run 21's routed layout (final DEF of build/mvr_trunk) with a
 new step ahead of the hold ECO, built with ``make CLOCK_STRUCTURE=trunk

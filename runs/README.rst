@@ -179,11 +179,16 @@ Run 24 is judged by signoff/mvr_trunk.toml. Its whole run with
 the build of commit e8c6b94's flow) wrote the ``mvr_trunk`` rows of
 runs/signoff.csv and ended in SIGNOFF PASS with 29 checks passed and
 antenna, rebuilt, levels, faults and record not applicable; the run
-record on the lean clock trunk, section 4, has the excerpt. ``make
-signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 915e215
-rebuilt runs 18, 19 and 24 byte for byte (final DEF of run 24
-5d73c0d3); its release run had not ended when this table was last
-written.
+record on the lean clock trunk, section 4, has the excerpt. The
+release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 679bb4c with an empty build folder and an empty HOME.
+It rebuilt run 18 (ECO DEF 27c33a68, final DEF c75c594b), run 19
+(c445f607) and run 24 (clock stage DEF be6c6f42, final DEF 5d73c0d3)
+byte for byte. Its sign-off ended in ``SIGNOFF PASS mvr_trunk: 30
+passed; not applicable: antenna, rebuilt, levels, faults`` (record 16
+of 16) with the figures of the run with ``--record``, and the own
+checks and the views check passed after it, in 115 minutes in all
+(run record on the lean clock trunk, section 8).
 
 Run 19 is judged by its own configuration, signoff/mvr_hold.toml. The
 whole run with ``--record`` was ``make signoff SIGNOFF_FLAGS=--record``
