@@ -82,9 +82,10 @@ ci-flow: eco
 ci-slack:
 	python3 scripts/check_slack.py placed_setup_slack $(BUILD_DIR)/place.log
 
-# The ECO stage leaves the routed design as it is when nothing fails.
+# The ECO stage leaves the routed design as it is when every margin is
+# met, and then the routing stage's figures are the routed design's.
 ci-route:
-	if grep -q '^eco: nothing fails' $(BUILD_DIR)/eco.log; then \
+	if grep -q '^eco: every margin is met' $(BUILD_DIR)/eco.log; then \
 	    python3 scripts/check_route.py route $(BUILD_DIR)/route.log; \
 	else \
 	    python3 scripts/check_route.py eco $(BUILD_DIR)/eco.log; \
