@@ -284,18 +284,22 @@ Synchronizer        two flip-flops on ``clk``           two flip-flops on ``axi_
 Takes effect at     R3, a ``clk`` edge                  R2, an ``axi_clk`` edge
 Clears              pipeline, parked hits, lanes,       AXI4-Lite port to idle, transfer
                     result path, setup slot valid       in progress dropped
-                    bits, error bits, counters, and
-                    the tags in a 256-cycle sweep
+                    bits, error bits, counters, a
+                    waiting or sweeping invalidate,
+                    and the tags in a 256-cycle sweep
 Leaves alone        AXI4-Lite port, whose address and   counters, error bits, functional
                     write-data readies are held low     channels
-Ready again         hit_ready and fill_ready 259        when the released input has
-                    cycles after the first ``clk``      passed its synchronizer
-                    edge that samples rst_n high
+Ready again         hit_ready and fill_ready first      when the released input has
+                    sampled high at the 259th ``clk``   passed its synchronizer
+                    edge after the first one that
+                    samples rst_n high
 ==================  ==================================  ==================================
 
 A transfer whose handshake completes at or before the edge at which its
 domain's reset takes effect is discarded, and from that edge every
-ready and valid output of the domain is low. The parent sequences the
+ready and valid output of the domain is low. The exception is a CONTROL
+or ERROR write whose s_axi_bvalid rose before R2 of a control reset,
+which has taken effect even if the reset drops its response. The parent sequences the
 resets as follows:
 
 - Both clocks run while either reset is low and through the core's
@@ -306,7 +310,10 @@ resets as follows:
 - Both resets are asserted at power-up.
 - After a core reset, every setup record is written again, once
   fill_ready is high, before a hit names its slot, because the slot
-  valid bits are cleared.
+  valid bits are cleared. While rst_n is low, hit_valid and fill_valid
+  may fall without a transfer. A hit still offered when hit_ready
+  returns names a slot that is not valid and returns the all-zero
+  record's result.
 - Hits accepted up to the edge at which a core reset takes effect
   return no result. Fills that answer miss requests sent before the
   reset may still be delivered, and are accepted after the sweep as

@@ -16,9 +16,10 @@ for the reference model and the testbench.
 ========
 
 Every functional bus is a valid/ready channel clocked by ``clk``. A
-transfer takes place at a rising edge of ``clk`` at which both valid and
-ready are high. A valid, once raised, stays high with its data unchanged
-until the transfer. A ready may rise and fall at any time.
+transfer takes place at a rising edge of ``clk`` at which both valid
+and ready are high. A valid, once raised, stays high with its data
+unchanged until the transfer, except as section 6 allows during a
+reset. A ready may rise and fall at any time.
 
 The block's ports are listed below.
 
@@ -82,7 +83,8 @@ The hit input carries the fields below.
 =========  =======  ========  ============================================
 Field      Bits     Type      Meaning
 =========  =======  ========  ============================================
-tag        15:0     unsigned  returned unchanged with the result
+tag        15:0     unsigned  returned unchanged with the result, not
+                              used by the block
 slot       21:16    unsigned  setup record slot, 0 to 63
 triangle   44:22    unsigned  base triangle ID (23 bits)
 level      47:45    unsigned  subdivision level n, 0 to 5
@@ -97,7 +99,9 @@ reserved   95:94    zero      must be 0, section 5.2
 
 With N = 2^n, an upward micro-triangle needs i + j <= N - 1 and a
 downward one i + j <= N - 2. Levels 6 and 7 and coordinates outside
-these ranges must not be presented.
+these ranges must not be presented. Every hit on one triangle carries
+the same level until the row cache is invalidated or the core is
+reset.
 
 2.2 Micro-vertex grid and row lines
 -----------------------------------
@@ -108,7 +112,7 @@ vertices a = 0 to N - b. Each row is cut into row lines of nine
 vertices: line s of row b holds columns a = 8s to 8s + 8, so
 neighbouring lines of one row share one column. Both must hold the
 same displacement there; the block takes it from line s, the lower
-one, when a hit needs both. Row b has
+one, when a hit reads both (section 4.3). Row b has
 S(b) = max(1, ceil((N - b) / 8)) lines, so s is 0 to 3.
 
 A row line is identified by (triangle, s, b). It is stored in bank
@@ -312,9 +316,9 @@ returned as +0.0.
 Results leave in dispatch order. A hit whose lines are all resident is
 dispatched in acceptance order. A hit that misses is parked and
 dispatched when its last line has arrived, so its result can leave
-after those of younger hits. The tag identifies every result. Every
-accepted hit returns exactly one result, unless a core reset discards
-it (section 6).
+after those of younger hits. The tag identifies every result where the
+tags of hits in flight differ. Every accepted hit returns exactly one
+result, unless a core reset discards it (section 6).
 
 4.2 Throughput and latency
 --------------------------
@@ -328,17 +332,22 @@ resident when its tags are read, and a lane is free when it reaches
 dispatch. Such a hit reaches its lane's input registers 6 cycles after
 the edge at which it is accepted, and never more than 7. The lane's
 latency is fixed while ``res_ready`` is high, so when no earlier result
-is waiting, the result of a qualifying hit is valid at the result port
-50 cycles after the edge at which the hit was accepted.
+is waiting, the result of a qualifying hit is first sampled valid at
+the result port at the 50th ``clk`` edge after the one at which the hit
+was accepted.
 
 4.3 Row lines and fills
 -----------------------
 
-A miss request is sent for every line of a parked hit that was missing
-when its tags were read. Requests are not merged across hits, so two
-hits that miss one line each request it. Every request must be
-answered by exactly one row fill of that line, in any order and after
-any delay; the decoder sends no other row fills.
+In each row b a hit reads line s = min(floor(lo / 8), S(b) - 1), and
+line s + 1 when hi > 8s + 8, where lo and hi are the lowest and highest
+columns of the row whose displacement section 3 uses. A decimated
+vertex's own displacement is not used. A miss request is sent for every
+line of a parked hit that was missing when its tags were read. Requests
+are not merged across hits, so two hits that miss one line each request
+it. Every request must be answered by exactly one row fill of that
+line, in any order and after any delay; the decoder sends no other row
+fills.
 
 A row fill is written to its bank in a cycle in which no hit reads
 that bank, and every parked hit that waits for the line takes its
@@ -364,14 +373,16 @@ written to the slot, and the slot is marked valid, when beat 3 is
 accepted after beats 0 to 2. A beat that does not continue the
 sequence ends it: the beats collected so far are dropped, the setup
 sequence error bit is set, and the beat starts a new sequence if it is
-beat 0 and is dropped otherwise.
+beat 0 and is dropped otherwise. A beat other than 0 with no sequence
+open is dropped and sets the bit as well.
 
 A slot may be rewritten only after every hit that names it has
 returned its result, and a hit may be presented only after the last
 beat of its record has been accepted. A lane compares the record's
 triangle ID with the hit's; a mismatch is counted and the result is
 computed from the record as stored. A hit to a slot that is not
-valid is computed from an all-zero record and counted.
+valid is computed from an all-zero record and counted as an invalid
+slot only, not as a mismatch.
 
 5. Control registers
 ====================
@@ -432,12 +443,19 @@ A hit with a reserved bit set is processed as if the bits were 0.
 5.3 Invalidate
 --------------
 
-Writing 1 to CONTROL bit 0 invalidates the row cache. The write
-reaches the core as one pulse. From that pulse the block holds
-``hit_ready`` low and keeps accepting fills until no hit is in the
-front end, no hit is parked and every miss request has been answered.
-It then holds ``fill_ready`` low and clears all tags in 256 cycles.
-STATUS bit 1 is high from the pulse to the end of the sweep. A
+Writing 1 to CONTROL bit 0 invalidates the row cache. The
+displacements behind a triangle's row lines may change only while no
+hit on that triangle is in the block or offered. The invalidate is
+written after the change, and such hits are presented again once
+STATUS bit 1 is low.
+
+The write reaches the core as one pulse at the first ``clk`` edge after
+the one at which its ``s_axi_bvalid`` rises, as an ERROR clear does,
+and no hit is accepted after the edge that follows the pulse. The block
+then holds ``hit_ready`` low and keeps accepting fills until no hit is
+in the front end, no hit is parked and every miss request has been
+answered. It then holds ``fill_ready`` low and clears all tags in 256
+cycles. STATUS bit 1 is high from the pulse to the end of the sweep. A
 second invalidate written while one runs is merged into it, and one
 written during the reset sweep runs after that sweep. Setup slots are
 not changed.
@@ -447,32 +465,40 @@ not changed.
 
 Each reset input is synchronized by two flip-flops in its own domain
 and then acts synchronously. R0 is the first rising edge of the
-domain's clock at which the reset input is sampled low. A control
-reset takes effect at R2 and a core reset at R3. The core waits one
-edge more so that the AXI4-Lite readies, which change only at
-``axi_clk`` edges, are low by then. A transfer of the domain whose
+domain's clock at which the reset input is sampled low. A control reset
+takes effect at R2 and a core reset at R3. The core waits one edge more
+so that the AXI4-Lite readies, which change only at ``axi_clk`` edges,
+are low by then. Apart from the CONTROL and ERROR writes that a control
+reset lets take effect (below), a transfer of the domain whose
 handshake completes at or before that edge is discarded. After it,
 every ready and valid output of the domain is low until the domain is
 ready again.
 
 A core reset (``rst_n``) empties the pipeline, the parked hits, the
 lanes and the result path, clears the slot valid bits, the error bits
-and the counters, and clears every tag in a 256-cycle sweep. The sweep
-starts at the first edge after ``rst_n`` is released through its
-synchronizer. ``hit_ready`` and ``fill_ready`` stay low until the sweep
-ends, and STATUS bit 0 is high during it. Miss requests that were sent
-before the reset may still be answered; such fills are accepted after
-the sweep and written as ordinary fills.
+and the counters, drops an invalidate that waits or sweeps, and clears
+every tag in a 256-cycle sweep. The sweep starts at the first edge
+after ``rst_n`` is released through its synchronizer. ``hit_ready`` and
+``fill_ready`` stay low until the sweep ends, and STATUS bit 0 is high
+during it. Miss requests that were sent before the reset may still be
+answered; such fills are accepted after the sweep and written as
+ordinary fills. While ``rst_n`` is low, ``hit_valid`` and
+``fill_valid`` may fall without a transfer. A hit still offered when
+``hit_ready`` returns names a slot that is not valid, since no record
+can have been written again.
 
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the
 first ``axi_clk`` edge after R1 of a core reset, which is R2 or R3,
 and stay low until the core's sweep begins. An AXI4-Lite transfer
 accepted at or before that edge reaches the core at or before R3 and
 is discarded with the rest. Responses already owed are completed.
-``hit_ready`` and ``fill_ready`` are high again 259 cycles after the
-first ``clk`` edge at which ``rst_n`` is sampled high, once the
-256-cycle sweep has ended.
+``hit_ready`` and ``fill_ready`` are first sampled high at the 259th
+``clk`` edge after the first one at which ``rst_n`` is sampled high,
+once the 256-cycle sweep has ended.
 
 A control reset (``axi_rst_n``) returns the AXI4-Lite port to idle and
-drops any transfer in progress. It does not touch the counters, the
+drops any transfer in progress. A CONTROL or ERROR write whose
+``s_axi_bvalid`` rose before R2 has taken effect, even if the reset
+drops its response. One whose ``s_axi_bvalid`` has not risen is dropped
+without effect. The control reset does not touch the counters, the
 error bits or traffic on the functional channels.

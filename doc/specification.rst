@@ -337,8 +337,9 @@ Control reset alone, mid-traffic   ``reset_axi``     a read response and a write
                                                      and counters and ERROR kept
 First cycle after a core reset     ``reset_core``    a hit and a fill offered through the
                                                      reset are taken at the edge at which
-                                                     ``hit_ready`` and ``fill_ready`` return,
-                                                     259 cycles after release, and CONTROL
+                                                     ``hit_ready`` and ``fill_ready`` are
+                                                     first sampled high, the 259th after
+                                                     release, and CONTROL
                                                      writes and HITS reads offered at every
                                                      ``axi_clk`` edge are taken only once the
                                                      sweep has begun
@@ -380,7 +381,9 @@ Invalidate and hits or open requests   5.3      waits for all, then sweeps      
 Second invalidate during one           5.3      merged into it                    ``axi``
 Invalidate during the reset sweep      5.3      runs after that sweep             ``reset_core``
 AXI transfer at a reset's effect edge  6        discarded, and owed responses     ``reset_core``
-                                                complete
+                                                complete, apart from the writes
+                                                that section 6 lets a control
+                                                reset keep
 Fill for a request before a reset      6        taken after the sweep as an       ``reset_core``
                                                 ordinary fill
 Results of several lanes               4.1      dispatch order                    ``workload``,
