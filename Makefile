@@ -8,11 +8,11 @@ THREADS   ?= 4
 DESIGN    := mvr
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
-# The clock structure selects the layout. The tree builder's whole tree
-# gives runs 18 and 19 in build/mvr and build/mvr_hold; the trunk, with
-# its own root, H-tree and taps, gives release 1.2 in build/mvr_trunk and
-# build/mvr_trunk_hold.
-CLOCK_STRUCTURE ?= builder
+# The clock structure selects the layout. The trunk, with its own root,
+# H-tree and taps, gives the released layout in build/mvr_trunk and
+# build/mvr_trunk_hold. The tree builder's whole tree (build/mvr and
+# build/mvr_hold) is kept for comparison and is not released.
+CLOCK_STRUCTURE ?= trunk
 ifeq ($(CLOCK_STRUCTURE),builder)
 LAYOUT_NAME := $(DESIGN)
 else
@@ -28,7 +28,7 @@ HANDOFF_DIR ?= $(HOLD_DIR)
 
 export LANES THREADS BUILD_DIR RTL_FILES CLOCK_STRUCTURE
 
-# A make of its own for release 1.2's layout, whatever this one builds
+# A make of its own for the released layout, whatever this one builds
 TRUNK := CLOCK_STRUCTURE=trunk BUILD_DIR=build/$(DESIGN)_trunk HOLD_DIR=build/$(DESIGN)_trunk_hold \
     HANDOFF_DIR=build/$(DESIGN)_trunk_hold
 
@@ -119,7 +119,7 @@ flow_setting = $(shell echo 'source flow/config.tcl; puts [concat $(1)]' | tclsh
 	    > $*/picture.log 2>&1 || { tail $*/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------
-# Hold ECO, release 1.1; useful skew and hold ECO, release 1.2
+# Useful skew, power and hold steps after routing
 # ----------------------------------------------------------------------
 
 hold_inputs := eco/hold.tcl flow/extract.tcl $(FLOW_TIMED) $(BUILD_DIR)/final.odb

@@ -23,10 +23,9 @@ ci-front:
 	$(MAKE) xcheck
 	$(MAKE) ci-function
 
-# The flow side builds release 1.2's layout, the clock trunk, and
-# judges it after the hold ECO: the power and hold steps and the checks
-# of the netlist all work on the layout that is handed off. Runs 18 and
-# 19 of the tree builder are not built in CI.
+# The flow side builds the released layout, the clock trunk, and judges
+# it after the hold ECO: the power and hold steps and the checks of the
+# netlist all work on the layout that is handed off.
 CI_LAYOUT := $(TRUNK)
 CI_FINAL  := $(CI_LAYOUT) LAYOUT_DIR=build/$(DESIGN)_trunk_hold CHECKS_DIR=build/$(DESIGN)_trunk_hold/checks
 
@@ -105,32 +104,21 @@ ci-early:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The whole sign-off of the handed-off layout, release 1.2's trunk
-# layout after its hold ECO, then the project's own checks and the views
-# check on it, on four cores as the recorded runs were made. Run 19 is
-# built first, since its final layout starts the frozen comparison.
-# SIGNOFF_FLAGS=--record or --release is passed on.
-.PHONY: signoff signoff-own signoff-1.0 signoff-1.1
+# The whole sign-off of the handed-off layout, the trunk layout after
+# its hold ECO, then the project's own checks and the views check on it,
+# on four cores as the recorded runs were made. SIGNOFF_FLAGS=--record
+# or --release is passed on.
+.PHONY: signoff signoff-own
 
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 HANDOFF_SPEF  ?= $(HANDOFF_DIR)/final.spef
 HANDOFF_CHECKS = LAYOUT_DIR=$(HANDOFF_DIR) CHECKS_DIR=$(HANDOFF_DIR)/checks
 
-signoff: hold
+signoff:
 	$(MAKE) $(TRUNK) hold
 	signoff run signoff/mvr_trunk.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr_trunk $(SIGNOFF_FLAGS)
 	$(MAKE) $(TRUNK) signoff-own
-
-# Release 1.1: run 19, the hold ECO on run 18
-signoff-1.1: hold
-	signoff run signoff/mvr_hold.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr_hold $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-own
-
-# Release 1.0: run 18 as the finish stage left it
-signoff-1.0: finish
-	signoff run signoff/mvr.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mvr $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-own HANDOFF_DIR=$(BUILD_DIR) HANDOFF_SPEF=$(BUILD_DIR)/eco.spef
 
 signoff-own:
 	$(MAKE) xcheck

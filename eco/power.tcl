@@ -31,7 +31,8 @@ file mkdir $reports
 # ----------------------------------------------------------------------
 
 # Setup that every end keeps at SS on this extraction (ps), that of the
-# useful skew step.
+# useful skew step. Where the layout starts under it, the worst setup at
+# the start is kept instead.
 set power_setup_margin 12
 
 # Rounds: a cell whose worst path has at least this much setup at SS
@@ -96,8 +97,9 @@ extract_layout power_before
 report_figures power_before
 set start_setup [worst_setup_slow]
 set start_hold [worst min]
+set power_floor [expr {min($power_setup_margin, $start_setup)}]
 if {$start_setup < $power_setup_margin} {
-    puts [format "power: setup at SS is %.2f ps, under the margin of %.1f ps: no cell changes" \
+    puts [format "power: setup at SS is %.2f ps, under the margin of %.1f ps, which is kept instead" \
         $start_setup $power_setup_margin]
 }
 
@@ -146,7 +148,7 @@ puts "power: [llength $candidates] SLVT cells off the clock network"
 
 set swapped {}
 set kept {}
-if {$start_setup >= $power_setup_margin} {
+if {$start_setup > 0} {
     foreach threshold $power_rounds {
         set round {}
         foreach inst $candidates {
@@ -160,7 +162,7 @@ if {$start_setup >= $power_setup_margin} {
             dict set swapped $inst $threshold
         }
         set reverted 0
-        for {set pass 1} {[worst_setup_slow] < $power_setup_margin} {incr pass} {
+        for {set pass 1} {[worst_setup_slow] < $power_floor} {incr pass} {
             if {$pass > $power_revert_passes} {
                 error "power: setup still under the margin after $power_revert_passes passes of round $threshold"
             }
@@ -168,12 +170,24 @@ if {$start_setup >= $power_setup_margin} {
             # round's first of all, get SLVT back.
             set back 0
             foreach path [find_timing_paths -path_delay max -scenes slow \
-                              -slack_max $power_setup_margin -group_path_count 500 -endpoint_path_count 1] {
+                              -slack_max $power_floor -group_path_count 500 -endpoint_path_count 1] {
                 foreach point [get_property $path points] {
                     set pin [get_property $point pin]
                     if {[get_property $pin is_port]} continue
                     set inst [sta::sta_to_db_inst [get_property $pin instance]]
                     if {[dict exists $swapped $inst]} {
+                        set_flavour $inst SL
+                        dict unset swapped $inst
+                        dict set kept $inst 1
+                        incr back
+                    }
+                }
+            }
+            # An end can also slow through the load of a changed cell
+            # beside its path. Then the whole round goes back.
+            if {!$back} {
+                dict for {inst taken} $swapped {
+                    if {$taken == $threshold} {
                         set_flavour $inst SL
                         dict unset swapped $inst
                         dict set kept $inst 1
