@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # checks.mk
-# Layout netlist, Vt share and clock tree checks
+# Layout netlist, Vt share, clock tree and SRAM path checks
 # ----------------------------------------------------------------------
 
 LAYOUT_DIR ?= $(BUILD_DIR)
@@ -9,7 +9,7 @@ VT_INPUT   ?= $(BUILD_DIR)/place.def
 CLOCK_DEF  ?= $(BUILD_DIR)/cts.def
 CLOCK_SPEF ?=
 
-.PHONY: vt-check clock-report
+.PHONY: vt-check clock-report sram-paths
 
 # Netlist of a layout stage, written from its DEF
 $(CHECKS_DIR)/%.v: $(LAYOUT_DIR)/%.odb scripts/write_netlist.tcl
@@ -38,3 +38,15 @@ clock-report:
 	    grep -E '^(clock_report:|clock |clk |axi_clk )' $(CHECKS_DIR)/clock_$$corner.log; \
 	    if [ $$status -ne 0 ]; then echo "clock-report: FAIL, see $(CHECKS_DIR)/clock_$$corner.log"; exit 1; fi; \
 	done
+
+# The SRAM read paths of a routed layout at SS, on its own parasitics
+SRAM_DEF  ?= $(LAYOUT_DIR)/final.def
+SRAM_SPEF ?= $(LAYOUT_DIR)/final.spef
+
+sram-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@SRAM_DEF=$(SRAM_DEF) SRAM_SPEF=$(SRAM_SPEF) SRAM_REPORT=$(CHECKS_DIR)/sram_paths.rpt \
+	    openroad -no_init -exit scripts/sram_paths.tcl > $(CHECKS_DIR)/sram_paths.log 2>&1; \
+	    status=$$?; \
+	    grep '^sram_paths:' $(CHECKS_DIR)/sram_paths.log; \
+	    if [ $$status -ne 0 ]; then echo "sram-paths: FAIL, see $(CHECKS_DIR)/sram_paths.log"; exit 1; fi

@@ -124,6 +124,7 @@ signoff-own:
 	$(MAKE) xcheck
 	$(MAKE) vt-check VT_INPUT=$(HANDOFF_DIR)/final.def $(HANDOFF_CHECKS)
 	$(MAKE) clock-report CLOCK_DEF=$(HANDOFF_DIR)/final.def CLOCK_SPEF=$(HANDOFF_SPEF) $(HANDOFF_CHECKS)
+	$(MAKE) sram-paths SRAM_DEF=$(HANDOFF_DIR)/final.def SRAM_SPEF=$(HANDOFF_SPEF) $(HANDOFF_CHECKS)
 	$(MAKE) scan-sim EQ_NETLIST=$(HANDOFF_DIR)/checks/final.v $(HANDOFF_CHECKS)
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(HANDOFF_DIR)/checks/final.v $(HANDOFF_CHECKS)
 	$(MAKE) equiv-route EQ_NETLIST=$(HANDOFF_DIR)/checks/final.v $(HANDOFF_CHECKS)

@@ -29,9 +29,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM views carry a typical corner only.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+# The SRAM views carry a typical corner only, with 218 ps from clock to
+# output. The specification budgets 330 ps at SS, so the late derate is
+# 330 / 218. These constraints are read without a corner, so it stands at
+# TT and FF as well, where it is pessimistic.
+set_timing_derate -early 0.90  -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.514 -cell_delay [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------
 # Mode

@@ -52,8 +52,9 @@ DR-9   A 126 um bank column fed only by M5 straps      serious   M6 and M7 strap
 DR-10  The farthest bank channel lies 160 to 245 um    minor     Only windows leave the channels; the assembly   placed timing, G4 paths
        from the assembly point, and the fallback                 register sits at the east end of the strip.
        register broke the latency rule.
-DR-11  The typical SRAM view understates the slow      minor     330 ps budgeted at SS; figures that rest on     placed timing, R3 paths
-       corner (327 ps, not 240).                                 the typical view are marked as estimates.
+DR-11  The typical SRAM view understates the slow      minor     330 ps budgeted at SS and set by the late       sign-off ``slack``; SRAM
+       corner (327 ps, not 240).                                 derate of the constraints; figures that rest    path check, run record
+                                                                 on the typical view are marked as estimates.    on the unorm formats
 DR-12  60,000 cells in 5,168 um2 is below a NAND2      minor     0.10 um2 a cell with taps; the first synthesis  first synthesis count,
        and leaves out taps.                                      count sets the outline.                         floorplan check
 =====  ==============================================  ========  ==============================================  ==========================

@@ -173,8 +173,9 @@ Period, shift          5,000 ps                     5,000 ps, in step with
 Duty cycle             50%                          50%
 Uncertainty, setup     21 ps                        21 ps
 Uncertainty, hold      8 ps                         8 ps
-Derates                5% early and late, 10% on    same
-                       the SRAM macros
+Derates                5% early and late; SRAM      same
+                       macros 10% early and 330 ps
+                       clock to output late
 =====================  ===========================  ===========================
 
 The uncertainty is the constraints' only allowance for jitter at the
@@ -497,8 +498,9 @@ SPEF left out the via resistances, which read that end 2.5 ps better
 
 The 18 macros are the kit's fakeram views, whose timing model is
 typical only. Every corner, and each of the three Liberty views of the
-block, reads that one model, derated by 10% early and late. The plan
-budgets 330 ps of clock to output at SS against the typical 218 ps.
+block, reads that one model, derated by 10% early and by 330 / 218
+late, so that the clock to output is the plan's SS budget of 330 ps
+against the typical 218 ps.
 Every figure that rests on the SRAM timing, such as the setup of the
 SRAM read paths and the hold of the SRAM write data, is an estimate.
 

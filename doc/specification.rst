@@ -36,7 +36,8 @@ Core clock ``clk``          709 ps (1.41 GHz) at SS, 0.63 V, 100 C
 Control clock ``axi_clk``   1,418 ps, ``clk`` divided by 2 at the source
 Scan shift                  5 ns on both clock ports
 Uncertainty                 21 ps setup, 8 ps hold
-On-chip variation           5% early and late; 10% on the SRAM macros
+On-chip variation           5% early and late; on the SRAM macros 10%
+                            early and 330 ps of clock to output late
 Sustained rate              one hit every 4 cycles on resident rows
 Gather latency              at most 7 cycles from acceptance to the lane
                             input registers for a qualifying hit
@@ -114,10 +115,13 @@ serves ahead of the pipeline to keep results in acceptance order.
 ===========
 
 The 18 macros are the kit's fakeram views, each behind a wrapper in
-the RTL. Their views carry only a typical timing model, so sign-off
-derates them by 10%, and the plan budgets 330 ps of clock to output at
-SS (1.5 times the typical 218 ps). Figures that rest on these views
-are estimates.
+the RTL. Their views carry only a typical timing model, with 218 ps
+of clock to output. The plan budgets 330 ps at SS, 1.5 times the
+typical figure, so the constraints derate the macros by 10% early and
+by 330 / 218 late. The SDC holds no corner, so the late derate applies
+at TT and FF as well. The SRAM path check (make sram-paths) reports
+the worst setup slack of the paths from each kind of macro on the
+routed layout. Figures that rest on these views are estimates.
 
 ======================  =====  ================  ==================
 Use                     Count  Macro             Size (um)
