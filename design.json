@@ -34,6 +34,7 @@
     "rtl/mvr_sync.v",
     "rtl/mvr_tag_ram.v",
     "rtl/mvr_tag_sweep.v",
+    "rtl/mvr_texture_divide.v",
     "rtl/mvr_vertex_unit.v",
     "rtl/mvr_window_extract.v"
   ],
@@ -83,7 +84,8 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=corner"
+      "+test=corner",
+      "+test=unorm"
     ]
   },
   "spec": "doc/specification.rst",

@@ -247,13 +247,14 @@ P2 - P0 formed at full width:
     P(a, b) = P0 + ((P1 - P0) * a + (P2 - P0) * b) >>> n
 
 where >>> is an arithmetic shift, so the result truncates towards minus
-infinity. D(a, b) follows from D0, D1 and D2 in the same way. With d
-the vertex's 11-bit displacement, t = d + (d >> 10), so that t runs from
-0 to 2048, and the displaced position is
+infinity. D(a, b) follows from D0, D1 and D2 in the same way. The
+vertex's 11-bit displacement d stands for d / 2047 (unorm11), and the
+displaced position is
 
-    X(a, b) = P(a, b) + ((D(a, b) * t + 1024) >>> 11)
+    X(a, b) = P(a, b) + floor((2 * D(a, b) * d + 2047) / 4094)
 
-which rounds half up. X is kept as a signed 21-bit value.
+where floor rounds towards minus infinity, so D(a, b) * d / 2047 is
+rounded half up. X is kept as a signed 21-bit value.
 
 3.3 Corner normals
 ------------------
@@ -304,8 +305,8 @@ texture coordinate is
 
     ST = w * TA + u * TB + v * TC
 
-returned as ST * 2^-28 in binary32, rounded the same way. Zero is
-returned as +0.0.
+returned as ST / (65535 * 4096) in binary32, rounded the same way. Zero
+is returned as +0.0.
 
 4. Ordering and throughput
 ==========================

@@ -313,7 +313,7 @@ testbench's runs cover every counted line and branch of the RTL
 (sign-off coverage check, run record on the surviving mutants).
 
 The self-checking testbench drives the block's ports only and compares
-every result with the model's. It has ten runs, each named by its
+every result with the model's. It has eleven runs, each named by its
 ``+test`` argument, and the sign-off ``bench`` check makes all of them
 in Verilator in 10.1 s together, against the 40 s allowed. Each
 requirement and the run that shows it are listed below. The figures
@@ -327,6 +327,12 @@ Results bit for bit                every run         all 176 bits of every resul
                                                      results.hex, or against the testbench's
                                                      own reference, which agrees with
                                                      results.hex on every case hit at load
+Unorm formats                      ``unorm``         texture coordinates exact at the three
+                                                     corners of a triangle, inside it and
+                                                     below 2^-12, and corner B lifted by
+                                                     displacements 1, 1023, 1024 and 2046,
+                                                     against values the case generator
+                                                     checks with exact fractions
 Rate on resident rows              ``workload``      FIGURE resident_cycles_per_hit 4.00
 Rate on seam-heavy hits            ``seam``          FIGURE resident_cycles_per_hit 4.00
 Gather bound of 7 cycles           ``gather``,       FIGURE gather_cycles 6 in both, for hits

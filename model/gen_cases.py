@@ -5,14 +5,17 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import sys
 import tempfile
+from fractions import Fraction
 
 from mvr_model import (
-    Hit, Record, corner_values, geometry, is_binary32_tie, line_bank, line_payload,
-    line_plan, line_set, lines_needed, pack_row_fill, pack_setup_beats, reconstruct,
-    row_lines, vertex_plan, verify_case, write_hex,
+    Hit, Record, TEXTURE_DIVISOR, corner_values, geometry, is_binary32_tie, is_nearest_binary32,
+    is_texture_near_tie, line_bank, line_payload, line_plan, line_set, lines_needed,
+    pack_row_fill, pack_setup_beats, reconstruct, round_half_up, row_lines, vertex_plan,
+    verify_case, write_hex,
 )
 
 MODEL_FOLDER = os.path.dirname(os.path.abspath(__file__))
@@ -202,9 +205,21 @@ class Case:
             for b in range(size + 1):
                 for s in range(row_lines(level, b)):
                     spare[(s, b)] = self.rng.bits(29)
-        triangle = Triangle(ident, level, self.slots.pop(), record, heights, spare)
+        return self.store(Triangle(ident, level, self.slots.pop(), record, heights, spare))
+
+    def add_named_triangle(self, ident, slot, level, record, heights):
+        size = 1 << level
+        places = {(line_bank(b), line_set(ident, s, b))
+                  for b in range(size + 1) for s in range(row_lines(level, b))}
+        if places & self.occupied or slot not in self.slots:
+            raise ValueError(f"{self.name}: triangle {ident:#x} in slot {slot} overlaps another")
+        self.occupied.update(places)
+        self.slots.remove(slot)
+        return self.store(Triangle(ident, level, slot, record, heights, {}))
+
+    def store(self, triangle):
         self.triangles.append(triangle)
-        self.records.append((triangle.slot, triangle.ident, record))
+        self.records.append((triangle.slot, triangle.ident, triangle.record))
         return triangle
 
     def free_slot(self):
@@ -222,8 +237,13 @@ class Case:
         return Hit(tag=0, slot=triangle.slot, triangle=triangle.ident, level=triangle.level,
                    i=i, j=j, down=down, decimate=decimate, u=u, v=v)
 
-    def add(self, hit):
-        hit = Hit(**{**hit.__dict__, "tag": self.new_tag()})
+    def add(self, hit, tag=None):
+        if tag is None:
+            tag = self.new_tag()
+        elif tag in self.tags:
+            raise ValueError(f"{self.name} repeats tag {tag:#06x}")
+        self.tags.add(tag)
+        hit = Hit(**{**hit.__dict__, "tag": tag})
         hit.check()
         self.hits.append(hit)
 
@@ -318,20 +338,62 @@ class Case:
                         return u, v
         return None
 
+    # ------------------------------------------------------------------
+    # Barycentrics that put a texture quotient next to a tie
+    # ------------------------------------------------------------------
+
+    def solve_near_tie(self, coefficients):
+        rng = self.rng
+        first, second, third = coefficients
+        slope_u = second - first
+        slope_v = third - first
+        if slope_u == 0:
+            return None
+        common = math.gcd(slope_u, 65535)
+        modulus = 65535 // common
+        inverse = pow((slope_u // common) % modulus, -1, modulus) if modulus > 1 else 0
+
+        for _ in range(48):
+            v = rng.below(65536)
+            base = 65535 * first + v * slope_v
+            guess = rng.below(65536 - v)
+            magnitude = abs(base + guess * slope_u)
+            if magnitude == 0:
+                continue
+            exponent = magnitude.bit_length() - TEXTURE_DIVISOR.bit_length()
+            for shift in (11 - exponent, 12 - exponent, 10 - exponent):
+                if shift < 0:
+                    continue
+                residues = (32767, 32768) if rng.chance(1, 2) else (32768, 32767)
+                for residue in residues:
+                    target = residue * pow(1 << shift, -1, 65535) - base
+                    if target % common:
+                        continue
+                    start = (target // common) * inverse % modulus
+                    step = max(0, (guess - start) // modulus)
+                    for u in (start + modulus * (step + k) for k in range(-1, 3)):
+                        if 0 <= u <= 65535 - v and is_texture_near_tie(base + u * slope_u):
+                            return u, v
+        return None
+
     def tie_hit(self, hit, record, lines):
         _, _, _, normals, textures = corner_values(hit, record, lines)
         choices = [("normal", tuple(n[c] for n in normals)) for c in range(3)]
         choices += [("texture", tuple(t[c] for t in textures)) for c in range(2)]
         self.rng.shuffle(choices)
         for kind, coefficients in choices:
-            solved = self.solve_tie(coefficients)
+            if kind == "normal":
+                solved = self.solve_tie(coefficients)
+            else:
+                solved = self.solve_near_tie(coefficients)
             if solved is None:
                 continue
             u, v = solved
             value = coefficients[0] * (65535 - u - v) + coefficients[1] * u + coefficients[2] * v
             self.ties[kind] += 1
-            shift = abs(value).bit_length() - 24
-            self.ties["odd" if (abs(value) >> shift) & 1 else "even"] += 1
+            if kind == "normal":
+                shift = abs(value).bit_length() - 24
+                self.ties["odd" if (abs(value) >> shift) & 1 else "even"] += 1
             return Hit(**{**hit.__dict__, "u": u, "v": v})
         return None
 
@@ -541,9 +603,12 @@ def case_errors():
 # corner
 # ----------------------------------------------------------------------
 
+CORNER_WEIGHTS = ((0, 0), (65535, 0), (0, 65535))
+
+
 def case_corner():
     case = Case("corner", 0x5EED0006,
-                "levels 0 to 2, binary32 ties, full-scale values")
+                "levels 0 to 2, normal ties, texture near ties, full-scale values")
     rng = case.rng
 
     def make_triangle(level, record):
@@ -570,6 +635,14 @@ def case_corner():
         i, j, down = rng.choice(micro_triangles(2))
         plain.append(case.make_hit(wide2, i, j, down, rng.below(8)))
 
+    # every triangle is hit at the three corners, where the texture is exact
+    corners = []
+    for triangle in case.triangles:
+        for u, v in CORNER_WEIGHTS:
+            i, j, down = rng.choice(micro_triangles(triangle.level))
+            hit = case.make_hit(triangle, i, j, down, rng.below(8))
+            corners.append(Hit(**{**hit.__dict__, "u": u, "v": v}))
+
     hits = []
     for index, hit in enumerate(plain):
         triangle = case.triangle_of(hit.triangle)
@@ -585,6 +658,7 @@ def case_corner():
             hit = Hit(**{**hit.__dict__, "u": u, "v": rng.between(65536 - u, 65535)})
         hits.append(hit)
 
+    hits += corners
     rng.shuffle(hits)
     for hit in hits:
         case.add(hit)
@@ -592,10 +666,122 @@ def case_corner():
 
 
 # ----------------------------------------------------------------------
+# unorm
+# ----------------------------------------------------------------------
+
+# Flat level-0 triangle of side 1.0, and the expected (tu, tv) words of
+# hits at its three corners and at three inner weights
+UNORM_TEXTURE_TRIANGLE = 0x0BBD8B
+UNORM_TEXTURE_RECORD = Record(((0, 0, 0), (UNIT, 0, 0), (0, UNIT, 0)),
+                              ((0, 0, 0), (0, 0, 0), (0, 0, 0)),
+                              ((UNIT, -2 * UNIT), (3 * UNIT, 100 * UNIT), (-7 * UNIT, 1)))
+
+UNORM_TEXTURE_HITS = (
+    # tag     u      v      tu          tv
+    (0xAC49,  0,     0,     0x3F800000, 0xC0000000),
+    (None,    65535, 0,     0x40400000, 0x42C80000),
+    (None,    0,     65535, 0xC0E00000, 0x39800000),
+    (None,    1,     1,     0x3F7FFA00, 0xBFFFCC00),
+    (None,    21845, 21845, 0xBF800000, 0x4202AAC0),
+    (None,    65535, 65535, 0xC0A00000, 0x42CC0020),
+)
+
+# The same triangle lifted along D = (0, 0, 1.0) at corner B alone, by z
+# in units of 2^-12. Corner B's ring then gives E = (8192, -4096, 2z) and
+# F = (-4096, 4096, -z), so its normal is (-4096 z, 0, 2^24).
+UNORM_LIFT_RECORD = Record(((0, 0, 0), (UNIT, 0, 0), (0, UNIT, 0)),
+                           ((0, 0, UNIT), (0, 0, UNIT), (0, 0, UNIT)),
+                           ((0, 0), (UNIT // 2, -UNIT // 4), (0, 0)))
+
+UNORM_LIFT_HITS = (
+    # d     z     nx
+    (1,     2,    0xB9FFFF00),
+    (1023,  2047, 0xBEFFDF00),
+    (1024,  2049, 0xBF000F80),
+    (2046,  4094, 0xBF7FDF00),
+)
+
+# Flat level-0 triangle with texture corners (0, 0), (1, -1) and (-1, 2)
+# in units of 2^-12, so that ST = u - v and 2v - u. Most hits leave
+# |ST| below 65535, a zero quotient with a nonzero remainder.
+UNORM_SMALL_TRIANGLE = UNORM_TEXTURE_TRIANGLE + 5
+UNORM_SMALL_RECORD = Record(((0, 0, 0), (UNIT, 0, 0), (0, UNIT, 0)),
+                            ((0, 0, 0), (0, 0, 0), (0, 0, 0)),
+                            ((0, 0), (1, -1), (-1, 2)))
+
+UNORM_SMALL_HITS = (
+    # tag     u      v      tu          tv             ST of tu, tv
+    (None,    1,     0,     0x31800080, 0xB1800080),  # 1, -1
+    (None,    255,   1,     0x357E00FE, 0xB57D00FD),  # 254, -253
+    (None,    32768, 1,     0x38FFFF00, 0xB8FFFD00),  # 32767, -32766
+    (None,    65534, 1,     0x397FFE00, 0xB97FFD00),  # 65533, -65532
+    (None,    1,     32768, 0xB8FFFF00, 0x39800000),  # -32767, 65535
+    (None,    1,     65535, 0xB97FFF00, 0x39FFFF80),  # -65534, 131069
+)
+
+UNORM_NZ = 0x3F7FFF00
+UNORM_NORMAL_Z = Fraction(65535 << 24, 1 << 40)
+UNORM_LIFT_TEXTURE = (0x3F000000, 0xBE800000)
+
+
+def check_unorm_words(expected, exact, result, label):
+    words = (result.nx, result.ny, result.nz, result.tu, result.tv)
+    for name, word, value, got in zip(("nx", "ny", "nz", "tu", "tv"), expected, exact, words):
+        if not is_nearest_binary32(value, word):
+            raise ValueError(f"unorm {label}: {name} {word:#010x} is not the nearest to {value}")
+        if got != word:
+            raise ValueError(f"unorm {label}: model gives {name} {got:#010x}, expected {word:#010x}")
+
+
+def add_texture_hits(case, triangle, hits):
+    for tag, u, v, tu, tv in hits:
+        hit = Hit(tag=0, slot=triangle.slot, triangle=triangle.ident, level=0, i=0, j=0,
+                  down=0, decimate=0, u=u, v=v)
+        w = 65535 - u - v
+        exact = [Fraction(w * ta + u * tb + v * tc, TEXTURE_DIVISOR)
+                 for ta, tb, tc in zip(*triangle.record.texture)]
+        result = reconstruct(hit, triangle.record, all_lines(triangle)).result
+        check_unorm_words((0, 0, UNORM_NZ, tu, tv), (0, 0, UNORM_NORMAL_Z, *exact), result,
+                          f"{triangle.ident:#x} u={u} v={v}")
+        case.add(hit, tag)
+
+
+def case_unorm():
+    case = Case("unorm", 0x5EED0007,
+                "texture at corners, inside and below 2^-12, displacements 1 to 2046")
+    flat = {(0, 0): 0, (1, 0): 0, (0, 1): 0}
+    texture = case.add_named_triangle(UNORM_TEXTURE_TRIANGLE, 0, 0, UNORM_TEXTURE_RECORD, flat)
+    lifted = [case.add_named_triangle(UNORM_TEXTURE_TRIANGLE + 1 + index, 1 + index, 0,
+                                      UNORM_LIFT_RECORD, {**flat, (1, 0): displacement})
+              for index, (displacement, _, _) in enumerate(UNORM_LIFT_HITS)]
+    small = case.add_named_triangle(UNORM_SMALL_TRIANGLE, 1 + len(lifted), 0,
+                                    UNORM_SMALL_RECORD, flat)
+
+    # every expected word against the exact value and the model
+    add_texture_hits(case, texture, UNORM_TEXTURE_HITS)
+
+    for triangle, (displacement, height, normal_x) in zip(lifted, UNORM_LIFT_HITS):
+        if round_half_up(Fraction(4096 * displacement, 2047)) != height:
+            raise ValueError(f"unorm d={displacement}: z {height} is not 4096 d / 2047 rounded")
+        hit = Hit(tag=0, slot=triangle.slot, triangle=triangle.ident, level=0, i=0, j=0,
+                  down=0, decimate=0, u=65535, v=0)
+        exact = (Fraction(-65535 * 4096 * height, 1 << 40), 0, UNORM_NORMAL_Z,
+                 *(Fraction(value, UNIT) for value in UNORM_LIFT_RECORD.texture[1]))
+        result = reconstruct(hit, triangle.record, all_lines(triangle)).result
+        check_unorm_words((normal_x, 0, UNORM_NZ, *UNORM_LIFT_TEXTURE), exact, result,
+                          f"d={displacement}")
+        case.add(hit)
+
+    add_texture_hits(case, small, UNORM_SMALL_HITS)
+    return case
+
+
+# ----------------------------------------------------------------------
 # Generation and check
 # ----------------------------------------------------------------------
 
-CASES = (case_workload, case_seam, case_gather, case_miss, case_errors, case_corner)
+CASES = (case_workload, case_seam, case_gather, case_miss, case_errors, case_corner,
+         case_unorm)
 
 README_HEAD = """\
 .. ----------------------------------------------------------------------
@@ -675,7 +861,8 @@ def generate(folder, quiet=False):
                   f"{seconds:4d} with second reads  "
                   f"{missing_pairs(case.hits):3d} pairs missing one line")
             if case.ties["normal"] or case.ties["texture"]:
-                print(f"{'':<10} ties solved: {case.ties}")
+                print(f"{'':<10} normal ties {case.ties['normal']} ({case.ties['even']} even, "
+                      f"{case.ties['odd']} odd), texture near ties {case.ties['texture']}")
     with open(os.path.join(folder, "README.rst"), "w") as stream:
         stream.write(readme(summaries))
 

@@ -5,11 +5,13 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import random
 import struct
 import sys
 from dataclasses import dataclass
+from fractions import Fraction
 
 # ----------------------------------------------------------------------
 # Bit fields
@@ -309,12 +311,62 @@ def to_binary32(value, fraction_bits):
     return sign | (biased << 23) | (mantissa & 0x7FFFFF)
 
 
+# numerator / denominator, round to nearest, ties to even; zero is +0.0
+def quotient_to_binary32(numerator, denominator):
+    if denominator <= 0:
+        raise ValueError("the denominator must be positive")
+    if numerator == 0:
+        return 0
+
+    sign = 0x80000000 if numerator < 0 else 0
+    magnitude = -numerator if numerator < 0 else numerator
+
+    # 2^exponent <= magnitude / denominator < 2^(exponent + 1)
+    exponent = magnitude.bit_length() - denominator.bit_length()
+    if magnitude << max(0, -exponent) < denominator << max(0, exponent):
+        exponent -= 1
+
+    shift = 23 - exponent
+    scaled = magnitude << shift if shift >= 0 else magnitude
+    divisor = denominator if shift >= 0 else denominator << -shift
+    mantissa, remainder = divmod(scaled, divisor)
+    if 2 * remainder > divisor or (2 * remainder == divisor and mantissa & 1):
+        mantissa += 1
+        if mantissa >> 24:
+            mantissa >>= 1
+            exponent += 1
+
+    biased = exponent + 127
+    if not 1 <= biased <= 254:
+        raise ValueError(f"{numerator} / {denominator} is outside the normal binary32 range")
+    return sign | (biased << 23) | (mantissa & 0x7FFFFF)
+
+
+TEXTURE_DIVISOR = 65535 * 4096
+
+
+def texture_binary32(value):
+    return quotient_to_binary32(value, TEXTURE_DIVISOR)
+
+
 def is_binary32_tie(value):
     magnitude = abs(value)
     shift = magnitude.bit_length() - 24
     if shift <= 0:
         return False
     return magnitude & ((1 << shift) - 1) == 1 << (shift - 1)
+
+
+# A texture quotient is never a tie. The closest to one are 1/131070 ulp
+# away, at ST * 2^k mod 65535 of 32767 or 32768.
+def is_texture_near_tie(value):
+    magnitude = abs(value)
+    if magnitude == 0 or magnitude % 65535 == 0:
+        return False
+    exponent = magnitude.bit_length() - TEXTURE_DIVISOR.bit_length()
+    if magnitude << max(0, -exponent) < TEXTURE_DIVISOR << max(0, exponent):
+        exponent -= 1
+    return (magnitude << (11 - exponent)) % 65535 in (32767, 32768)
 
 
 # ----------------------------------------------------------------------
@@ -610,8 +662,8 @@ def interpolate_base(vectors, vertex, level):
 def displaced_position(record, vertex, level, displacement):
     position = interpolate_base(record.position, vertex, level)
     direction = interpolate_base(record.direction, vertex, level)
-    scale = displacement + (displacement >> 10)
-    return tuple(to_signed(p + ((d * scale + 1024) >> 11), 21)
+    # unorm11 displacement, D * d / 2047 rounded half up
+    return tuple(to_signed(p + (d * displacement + 1023) // 2047, 21)
                  for p, d in zip(position, direction))
 
 
@@ -682,7 +734,7 @@ def weighted_sums(normals, textures, u, v):
 
 def result_of(tag, shading, texture):
     nx, ny, nz = (to_binary32(value, 40) for value in shading)
-    tu, tv = (to_binary32(value, 28) for value in texture)
+    tu, tv = (texture_binary32(value) for value in texture)
     return Result(nx, ny, nz, tu, tv, tag)
 
 
@@ -842,6 +894,39 @@ def float_bits(value):
     return struct.unpack(">I", struct.pack(">f", value))[0]
 
 
+def binary32_fraction(bits):
+    sign = -1 if bits >> 31 else 1
+    biased = (bits >> 23) & 0xFF
+    mantissa = bits & 0x7FFFFF
+    if biased == 0:
+        return Fraction(sign * mantissa, 1 << 149)
+    return sign * Fraction(mantissa | (1 << 23)) * Fraction(2) ** (biased - 150)
+
+
+# Nearest binary32 by comparison with both neighbours, apart from the
+# conversion functions above
+def is_nearest_binary32(value, bits):
+    if value == 0:
+        return bits == 0
+    if (bits >> 31) != (value < 0) or not 0 < (bits >> 23) & 0xFF < 255:
+        return False
+    error = abs(value - binary32_fraction(bits))
+    for neighbour in (bits - 1, bits + 1):
+        other = abs(value - binary32_fraction(neighbour))
+        if other < error or (other == error and not neighbour & 1):
+            return False
+    return True
+
+
+def round_half_up(value):
+    return math.floor(value + Fraction(1, 2))
+
+
+def worked_lines(triangle, row0, row1):
+    return {(triangle, 0, 0): line_payload(row0 + [0] * 7),
+            (triangle, 0, 1): line_payload(row1 + [0] * 8)}
+
+
 def selftest():
     outcomes = []
 
@@ -894,6 +979,58 @@ def selftest():
           f"{failures[:3]}")
     check("binary32 zero is +0.0", to_binary32(0, 40) == 0)
 
+    # texture quotient against powers of two and the exact nearest value
+    failures = []
+    for _ in range(2000):
+        value = generator.getrandbits(generator.randrange(1, 50)) or 1
+        value = -value if generator.random() < 0.5 else value
+        fraction = generator.choice((12, 28, 40))
+        if quotient_to_binary32(value, 1 << fraction) != to_binary32(value, fraction):
+            failures.append((value, fraction))
+    check("quotient by a power of two matches binary32", not failures, f"{failures[:3]}")
+
+    failures = []
+    for _ in range(2000):
+        value = generator.randrange(-(1 << 37) + 1, 1 << 37)
+        if not is_nearest_binary32(Fraction(value, TEXTURE_DIVISOR), texture_binary32(value)):
+            failures.append(value)
+    check("texture quotient is the nearest binary32", not failures, f"{failures[:3]}")
+
+    # ST * 2^k mod 65535 of 32767 or 32768 puts the quotient 1/131070 ulp
+    # from a tie, on either side
+    failures = []
+    near = 0
+    for _ in range(2000):
+        exponent = generator.randrange(-20, 9)
+        ulps = 11 - exponent
+        residue = generator.choice((32767, 32768))
+        target = residue * pow(1 << ulps, -1, 65535) % 65535
+        steps = generator.randrange((65535 << 23) >> ulps, (65535 << 24) >> ulps)
+        value = steps - (steps - target) % 65535
+        if value <= 0 or (value << ulps) % 65535 != residue:
+            continue
+        value = -value if generator.random() < 0.5 else value
+        near += is_texture_near_tie(value)
+        if not is_nearest_binary32(Fraction(value, TEXTURE_DIVISOR), texture_binary32(value)):
+            failures.append(value)
+    check("texture quotients next to a tie round to the nearest", near > 1000 and not failures,
+          f"{near} tried, {failures[:3]}")
+    check("texture zero is +0.0", texture_binary32(0) == 0)
+
+    # unorm11 displacement against the exact quotient, either sign of D
+    failures = []
+    for _ in range(4000):
+        base = Record(((0, 0, 0),) * 3,
+                      (tuple(generator.randrange(-(1 << 19), 1 << 19) for _ in range(3)),) * 3,
+                      ((0, 0),) * 3)
+        displacement = generator.choice((0, 1, 1023, 1024, 2046, 2047, generator.randrange(2048)))
+        moved = displaced_position(base, (0, 0), 0, displacement)
+        exact = tuple(to_signed(round_half_up(Fraction(d * displacement, 2047)), 21)
+                      for d in base.direction[0])
+        if moved != exact:
+            failures.append((base.direction[0], displacement))
+    check("displacement is D * d / 2047 rounded half up", not failures, f"{failures[:3]}")
+
     # field packing
     hit = Hit(tag=0xBEEF, slot=45, triangle=0x5A5A5A, level=4, i=9, j=3, down=1,
               decimate=5, u=0x1234, v=0xFEDC, reserved=0)
@@ -939,7 +1076,7 @@ def selftest():
     hit = Hit(tag=1, slot=0, triangle=9, level=1, i=0, j=0, down=0, decimate=0, u=65535, v=0)
     trace = reconstruct(hit, flat, lines)
     check("hand-worked normal at corner B", trace.result.nz == float_bits(327675 / 65536)
-          and trace.result.tu == float_bits(65535 * 2048 / 2 ** 28), f"{trace.result}")
+          and trace.result.tu == float_bits(0.5), f"{trace.result}")
 
     # hand-worked decimated vertex on edge b = 0 at level 2
     lifted = Record(((0, 0, 0), (16384, 0, 0), (0, 16384, 0)),
@@ -955,7 +1092,45 @@ def selftest():
           and geometry(hit).bit("decimated", 2, 2) == 1)
     undecimated = reconstruct(Hit(**{**hit.__dict__, "decimate": 0}), lifted, lines)
     check("undecimated vertex uses its own displacement",
-          undecimated.positions[(1, 0)] == (4096, 0, 3002), f"{undecimated.positions[(1, 0)]}")
+          undecimated.positions[(1, 0)] == (4096, 0, 3001), f"{undecimated.positions[(1, 0)]}")
+
+    # worked texture case: T at the corners is returned exactly
+    textured = Record(((0, 0, 0), (4096, 0, 0), (0, 4096, 0)),
+                      ((0, 0, 0), (0, 0, 0), (0, 0, 0)),
+                      ((0x01000, -0x02000), (0x03000, 0x64000), (-0x07000, 0x00001)))
+    lines = worked_lines(0x0BBD8B, [0, 0], [0])
+    corners = {(0, 0): (1.0, -2.0), (65535, 0): (3.0, 100.0), (0, 65535): (-7.0, 2.0 ** -12)}
+    failures = []
+    for (u, v), (tu, tv) in corners.items():
+        hit = Hit(tag=0xAC49, slot=0, triangle=0x0BBD8B, level=0, i=0, j=0, down=0,
+                  decimate=0, u=u, v=v)
+        result = reconstruct(hit, textured, lines).result
+        if (result.tu, result.tv, result.nz) != (float_bits(tu), float_bits(tv), 0x3F7FFF00):
+            failures.append((u, v, result))
+    check("worked texture corners", not failures, f"{failures}")
+    check("worked texture corner A bits",
+          reconstruct(Hit(tag=0xAC49, slot=0, triangle=0x0BBD8B, level=0, i=0, j=0, down=0,
+                          decimate=0, u=0, v=0), textured, lines).result.pack() >> 96
+          == (0xAC49 << 64) | (0xC0000000 << 32) | 0x3F800000)
+
+    # worked displacement case: corner B lifted by d / 2047 of 1.0
+    lifted = Record(((0, 0, 0), (4096, 0, 0), (0, 4096, 0)),
+                    ((0, 0, 4096), (0, 0, 4096), (0, 0, 4096)),
+                    ((0, 0), (0, 0), (0, 0)))
+    hit = Hit(tag=3, slot=0, triangle=9, level=0, i=0, j=0, down=0, decimate=0, u=65535, v=0)
+    trace = reconstruct(hit, lifted, worked_lines(9, [0, 1023], [0]))
+    check("worked displacement 1023", trace.positions[(1, 0)] == (4096, 0, 2047)
+          and (trace.result.nx, trace.result.ny, trace.result.nz) == (0xBEFFDF00, 0, 0x3F7FFF00),
+          f"{trace.positions[(1, 0)]} {trace.result}")
+    failures = []
+    for displacement, height in ((1, 2), (1023, 2047), (1024, 2049), (2046, 4094)):
+        trace = reconstruct(hit, lifted, worked_lines(9, [0, displacement], [0]))
+        exact = round_half_up(Fraction(4096 * displacement, 2047))
+        normal_x = Fraction(-65535 * 4096 * height, 1 << 40)
+        if (height != exact or trace.positions[(1, 0)] != (4096, 0, height)
+                or not is_nearest_binary32(normal_x, trace.result.nx)):
+            failures.append((displacement, trace.positions[(1, 0)], trace.result))
+    check("worked displacements 1, 1023, 1024 and 2046", not failures, f"{failures}")
 
     # patch from lines against the per-vertex displacement
     failures = []

@@ -24,24 +24,24 @@ module mvr_entry_select (
     output wire [11:0]  slot_inside,
 
     // Entry chain: stages 2 to 7 whole, 8 and 9 the write fields only
-    output wire [227:0] chain,
+    output wire [221:0] chain,
     output wire [39:0]  chain_writes
 );
 
     // Entry word, one per evaluated vertex:
     //   0      valid
-    //   12:1   displacement scale t
-    //   15:13  column offset from the reference, Booth digit {two, one, negative}
-    //   18:16  row offset from the reference, same form
-    //   19     direct write
-    //   23:20  slot of the direct write
-    //   24     completes a decimated vertex on edge b = 0 or a = 0
-    //   28:25  slot of that vertex
-    //   29     that vertex lies on edge a = 0
-    //   30     completes a decimated vertex on edge a + b = N
-    //   34:31  slot of that vertex
-    //   37:35  vertex lies on edge a = 0, a + b = N, b = 0
-    // The write fields are bit 0 and bits 37:19, in that order from bit 0.
+    //   11:1   displacement d
+    //   14:12  column offset from the reference, Booth digit {two, one, negative}
+    //   17:15  row offset from the reference, same form
+    //   18     direct write
+    //   22:19  slot of the direct write
+    //   23     completes a decimated vertex on edge b = 0 or a = 0
+    //   27:24  slot of that vertex
+    //   28     that vertex lies on edge a = 0
+    //   29     completes a decimated vertex on edge a + b = N
+    //   33:30  slot of that vertex
+    //   36:34  vertex lies on edge a = 0, a + b = N, b = 0
+    // The write fields are bit 0 and bits 36:18, in that order from bit 0.
 
     // ------------------------------------------------------------------
     // Patch positions
@@ -174,8 +174,8 @@ module mvr_entry_select (
     // Entry words
     // ------------------------------------------------------------------
 
-    wire [37:0] first_entry;
-    wire [37:0] last_entry;
+    wire [36:0] first_entry;
+    wire [36:0] last_entry;
 
     mvr_entry_word u_first_word (
         .pick        (first_pick),
@@ -206,7 +206,7 @@ module mvr_entry_select (
     );
 
     wire        held_clk;
-    reg  [37:0] held_q;
+    reg  [36:0] held_q;
 
     mvr_clock_gate u_held_gate (
         .clk         (clk),
@@ -223,16 +223,16 @@ module mvr_entry_select (
     // Entry chain
     // ------------------------------------------------------------------
 
-    wire [37:0] stage1_next = pick_phase ? first_entry :
-                              phase[12]  ? held_q : 38'd0;
+    wire [36:0] stage1_next = pick_phase ? first_entry :
+                              phase[12]  ? held_q : 37'd0;
 
-    reg  [37:0] stage1_q;
-    reg  [37:0] stage2_q;
-    reg  [37:0] stage3_q;
-    reg  [37:0] stage4_q;
-    reg  [37:0] stage5_q;
-    reg  [37:0] stage6_q;
-    reg  [37:0] stage7_q;
+    reg  [36:0] stage1_q;
+    reg  [36:0] stage2_q;
+    reg  [36:0] stage3_q;
+    reg  [36:0] stage4_q;
+    reg  [36:0] stage5_q;
+    reg  [36:0] stage6_q;
+    reg  [36:0] stage7_q;
     reg  [19:0] stage8_q;
     reg  [19:0] stage9_q;
 
@@ -250,13 +250,13 @@ module mvr_entry_select (
 
     always @(posedge chain_clk) begin
         if (rst) begin
-            stage1_q <= 38'd0;
-            stage2_q <= 38'd0;
-            stage3_q <= 38'd0;
-            stage4_q <= 38'd0;
-            stage5_q <= 38'd0;
-            stage6_q <= 38'd0;
-            stage7_q <= 38'd0;
+            stage1_q <= 37'd0;
+            stage2_q <= 37'd0;
+            stage3_q <= 37'd0;
+            stage4_q <= 37'd0;
+            stage5_q <= 37'd0;
+            stage6_q <= 37'd0;
+            stage7_q <= 37'd0;
             stage8_q <= 20'd0;
             stage9_q <= 20'd0;
         end else begin
@@ -267,7 +267,7 @@ module mvr_entry_select (
             stage5_q <= stage4_q;
             stage6_q <= stage5_q;
             stage7_q <= stage6_q;
-            stage8_q <= {stage7_q[37:19], stage7_q[0]};
+            stage8_q <= {stage7_q[36:18], stage7_q[0]};
             stage9_q <= stage8_q;
         end
     end

@@ -14,7 +14,7 @@ module mvr_entry_word (
     input  wire [35:0]  on_diagonal,
     input  wire [35:0]  on_left,
     input  wire [252:0] patch,
-    output wire [37:0]  entry
+    output wire [36:0]  entry
 );
 
     // pick is one-hot or zero. bottom, diagonal and left mark decimated
@@ -64,9 +64,6 @@ module mvr_entry_word (
         end
     end
 
-    // t = d + (d >> 10) runs from 0 to 2048
-    wire [11:0] scale = {1'b0, displacement} + {11'd0, displacement[10]};
-
     // ------------------------------------------------------------------
     // Writes
     // ------------------------------------------------------------------
@@ -110,7 +107,7 @@ module mvr_entry_word (
                     low_on_left, low_slot, low_hit,
                     direct_slot, direct_hit,
                     row_digit, column_digit,
-                    scale,
+                    displacement,
                     |pick};
 
 endmodule

@@ -32,7 +32,7 @@ module mvr_lane (
     //              component y two phases and z four behind x
     //   18 to 22   ring positions taken, by component
     //   19 to 33   corner sums, cross products, corner normals
-    //   27 to 41   weighted sums and binary32 conversion
+    //   25 to 41   weighted sums, texture division, binary32 conversion
     //   33 to 41   result fields written; out_valid from phase 42
     //
     // Every register group serves a hit within 12 phases and loads are at
@@ -134,7 +134,7 @@ module mvr_lane (
 
     wire [1:0]   shift_ref;
     wire [11:0]  slot_inside;
-    wire [227:0] chain;
+    wire [221:0] chain;
     wire [39:0]  chain_writes;
 
     mvr_entry_select u_select (
@@ -190,25 +190,25 @@ module mvr_lane (
     // Component k reads the entry chain 2 * k stages further down: stage
     // 2 + 2k for its direction, 3 + 2k for its position and product,
     // 4 + 2k for the sum and 5 + 2k for the writes.
-    wire [37:0] stage2 = chain[0 +: 38];
-    wire [37:0] stage3 = chain[38 +: 38];
-    wire [37:0] stage4 = chain[76 +: 38];
-    wire [37:0] stage5 = chain[114 +: 38];
-    wire [37:0] stage6 = chain[152 +: 38];
-    wire [37:0] stage7 = chain[190 +: 38];
+    wire [36:0] stage2 = chain[0 +: 37];
+    wire [36:0] stage3 = chain[37 +: 37];
+    wire [36:0] stage4 = chain[74 +: 37];
+    wire [36:0] stage5 = chain[111 +: 37];
+    wire [36:0] stage6 = chain[148 +: 37];
+    wire [36:0] stage7 = chain[185 +: 37];
 
-    wire [2:0]  direction_valid  = {stage6[0], stage4[0], stage2[0]};
-    wire [17:0] direction_offset = {stage6[18:13], stage4[18:13], stage2[18:13]};
-    wire [2:0]  product_valid    = {stage7[0], stage5[0], stage3[0]};
-    wire [17:0] product_offset   = {stage7[18:13], stage5[18:13], stage3[18:13]};
-    wire [35:0] product_scale    = {stage7[12:1], stage5[12:1], stage3[12:1]};
-    wire [2:0]  sum_valid        = {chain_writes[0], stage6[0], stage4[0]};
-    wire [59:0] write_entry      = {chain_writes[39:20],
-                                    stage7[37:19], stage7[0],
-                                    stage5[37:19], stage5[0]};
+    wire [2:0]  direction_valid      = {stage6[0], stage4[0], stage2[0]};
+    wire [17:0] direction_offset     = {stage6[17:12], stage4[17:12], stage2[17:12]};
+    wire [2:0]  product_valid        = {stage7[0], stage5[0], stage3[0]};
+    wire [17:0] product_offset       = {stage7[17:12], stage5[17:12], stage3[17:12]};
+    wire [32:0] product_displacement = {stage7[11:1], stage5[11:1], stage3[11:1]};
+    wire [2:0]  sum_valid            = {chain_writes[0], stage6[0], stage4[0]};
+    wire [59:0] write_entry          = {chain_writes[39:20],
+                                        stage7[36:18], stage7[0],
+                                        stage5[36:18], stage5[0]};
 
-    wire unused_chain = ^{stage2[37:19], stage2[12:1], stage3[37:19], stage4[37:19],
-                          stage4[12:1], stage6[37:19], stage6[12:1], chain_writes[19:1]};
+    wire unused_chain = ^{stage2[36:18], stage2[11:1], stage3[36:18], stage4[36:18],
+                          stage4[11:1], stage6[36:18], stage6[11:1], chain_writes[19:1]};
 
     wire [2:0]  direct_write;
     wire [11:0] direct_slot;
@@ -220,29 +220,29 @@ module mvr_lane (
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_vertex
             mvr_vertex_unit u_vertex (
-                .clk              (clk),
-                .rst              (rst),
-                .scan_en          (scan_en),
-                .advance          (advance),
-                .direction_base   (direction_base[25*k +: 25]),
-                .direction_column (direction_column[25*k +: 25]),
-                .direction_row    (direction_row[25*k +: 25]),
-                .position_base    (position_base[22*k +: 22]),
-                .position_column  (position_column[22*k +: 22]),
-                .position_row     (position_row[22*k +: 22]),
-                .direction_valid  (direction_valid[k]),
-                .direction_offset (direction_offset[6*k +: 6]),
-                .product_valid    (product_valid[k]),
-                .product_offset   (product_offset[6*k +: 6]),
-                .product_scale    (product_scale[12*k +: 12]),
-                .sum_valid        (sum_valid[k]),
-                .write_entry      (write_entry[20*k +: 20]),
-                .direct_write     (direct_write[k]),
-                .direct_slot      (direct_slot[4*k +: 4]),
-                .direct_value     (direct_value[16*k +: 16]),
-                .average_write    (average_write[k]),
-                .average_slot     (average_slot[4*k +: 4]),
-                .average_value    (average_value[16*k +: 16])
+                .clk                  (clk),
+                .rst                  (rst),
+                .scan_en              (scan_en),
+                .advance              (advance),
+                .direction_base       (direction_base[25*k +: 25]),
+                .direction_column     (direction_column[25*k +: 25]),
+                .direction_row        (direction_row[25*k +: 25]),
+                .position_base        (position_base[22*k +: 22]),
+                .position_column      (position_column[22*k +: 22]),
+                .position_row         (position_row[22*k +: 22]),
+                .direction_valid      (direction_valid[k]),
+                .direction_offset     (direction_offset[6*k +: 6]),
+                .product_valid        (product_valid[k]),
+                .product_offset       (product_offset[6*k +: 6]),
+                .product_displacement (product_displacement[11*k +: 11]),
+                .sum_valid            (sum_valid[k]),
+                .write_entry          (write_entry[20*k +: 20]),
+                .direct_write         (direct_write[k]),
+                .direct_slot          (direct_slot[4*k +: 4]),
+                .direct_value         (direct_value[16*k +: 16]),
+                .average_write        (average_write[k]),
+                .average_slot         (average_slot[4*k +: 4]),
+                .average_value        (average_value[16*k +: 16])
             );
         end
     endgenerate
@@ -253,7 +253,7 @@ module mvr_lane (
 
     // Each register is loaded once a hit's previous holder has made its
     // last use of it: early in phase 11, sums in 17, late in 23 and
-    // pass in 26.
+    // pass in 24.
     wire        early_clk;
     wire        sums_clk;
     wire        late_clk;
@@ -291,7 +291,7 @@ module mvr_lane (
 
     mvr_clock_gate u_pass_gate (
         .clk         (clk),
-        .enable      (advance & mark_q[26]),
+        .enable      (advance & mark_q[24]),
         .test_enable (scan_en),
         .gated_clk   (pass_clk)
     );

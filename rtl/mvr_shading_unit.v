@@ -24,8 +24,9 @@ module mvr_shading_unit (
     // A sum w * XA + u * XB + v * XC with w = 65535 - u - v is formed as
     //   65535 * XA + u * (XB - XA) + v * (XC - XA)
     // in two passes, the first of which adds XA << 16 and -XA. Passes
-    // start in phases 28 (tu), 30 (tv), 32 (nx), 34 (ny) and 36 (nz), and
-    // each value leaves the converter four phases after its second pass.
+    // start in phases 26 (tu), 28 (tv), 32 (nx), 34 (ny) and 36 (nz). A
+    // normal value leaves the converter four phases after its second
+    // pass, and a texture coordinate six, after its division by 65535.
     // Every stage of the unit serves a hit within 12 phases, so hits
     // that are 12 or more phases apart never meet in it.
 
@@ -53,9 +54,9 @@ module mvr_shading_unit (
     // Differences
     // ------------------------------------------------------------------
 
-    wire texture_first  = phase[27] | phase[29];
-    wire texture_second = phase[28] | phase[30];
-    wire texture_v      = phase[29] | phase[30];
+    wire texture_first  = phase[25] | phase[27];
+    wire texture_second = phase[26] | phase[28];
+    wire texture_v      = phase[27] | phase[28];
     wire normal_first   = phase[31] | phase[33] | phase[35];
     wire normal_second  = phase[32] | phase[34] | phase[36];
     wire normal_y       = phase[33] | phase[34];
@@ -115,8 +116,8 @@ module mvr_shading_unit (
     // Pass
     // ------------------------------------------------------------------
 
-    wire pass_first  = phase[28] | phase[30] | phase[32] | phase[34] | phase[36];
-    wire pass_second = phase[29] | phase[31] | phase[33] | phase[35] | phase[37];
+    wire pass_first  = phase[26] | phase[28] | phase[32] | phase[34] | phase[36];
+    wire pass_second = phase[27] | phase[29] | phase[33] | phase[35] | phase[37];
 
     wire [509:0] weight_rows;
 
@@ -168,8 +169,8 @@ module mvr_shading_unit (
     // Accumulator
     // ------------------------------------------------------------------
 
-    wire add_first  = phase[29] | phase[31] | phase[33] | phase[35] | phase[37];
-    wire add_second = phase[30] | phase[32] | phase[34] | phase[36] | phase[38];
+    wire add_first  = phase[27] | phase[29] | phase[33] | phase[35] | phase[37];
+    wire add_second = phase[28] | phase[30] | phase[34] | phase[36] | phase[38];
 
     wire        sum_clk;
     reg  [50:0] sum_q;
@@ -188,19 +189,41 @@ module mvr_shading_unit (
     end
 
     // ------------------------------------------------------------------
+    // Texture division
+    // ------------------------------------------------------------------
+
+    wire        texture_negative;
+    wire [20:0] texture_quotient;
+    wire [15:0] texture_remainder;
+
+    mvr_texture_divide u_divide (
+        .clk       (clk),
+        .scan_en   (scan_en),
+        .first     (advance & (phase[29] | phase[31])),
+        .second    (advance & (phase[30] | phase[32])),
+        .sum       (sum_q),
+        .negative  (texture_negative),
+        .quotient  (texture_quotient),
+        .remainder (texture_remainder)
+    );
+
+    // ------------------------------------------------------------------
     // Conversion
     // ------------------------------------------------------------------
 
-    wire unused_phase = ^phase[26:20];
+    wire unused_phase = ^phase[24:20];
 
     mvr_float_convert u_convert (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .take         (advance & (phase[31] | phase[33] | phase[35] | phase[37] | phase[39])),
-        .shift        (advance & (phase[32] | phase[34] | phase[36] | phase[38] | phase[40])),
-        .normal       (phase[36] | phase[38] | phase[40]),
-        .sum          (sum_q),
-        .value        (value)
+        .clk       (clk),
+        .scan_en   (scan_en),
+        .take      (advance & (phase[31] | phase[33] | phase[35] | phase[37] | phase[39])),
+        .shift     (advance & (phase[32] | phase[34] | phase[36] | phase[38] | phase[40])),
+        .texture   (phase[31] | phase[33]),
+        .sum       (sum_q),
+        .negative  (texture_negative),
+        .quotient  (texture_quotient),
+        .remainder (texture_remainder),
+        .value     (value)
     );
 
 endmodule

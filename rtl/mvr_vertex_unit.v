@@ -22,7 +22,7 @@ module mvr_vertex_unit (
     input  wire [5:0]  direction_offset,
     input  wire        product_valid,
     input  wire [5:0]  product_offset,
-    input  wire [11:0] product_scale,
+    input  wire [10:0] product_displacement,
     input  wire        sum_valid,
     input  wire [19:0] write_entry,
 
@@ -84,43 +84,43 @@ module mvr_vertex_unit (
     // Displacement product
     // ------------------------------------------------------------------
 
-    wire [20:0]  scale_digits;
-    wire [223:0] product_rows;
-    wire [27:0]  product_sum;
-    wire [27:0]  product_carry;
+    // M = D * d + 1023, below 2^30 in magnitude
+    wire [17:0]  displacement_digits;
+    wire [216:0] product_rows;
+    wire [30:0]  product_sum;
+    wire [30:0]  product_carry;
 
     mvr_booth_encode #(
-        .DW     (12),
+        .DW     (11),
         .SIGNED (0),
-        .DIGITS (7)
+        .DIGITS (6)
     ) u_digits (
-        .multiplier (product_scale),
+        .multiplier (product_displacement),
         .negate     (1'b0),
-        .digits     (scale_digits)
+        .digits     (displacement_digits)
     );
 
     mvr_booth_rows #(
         .MW     (20),
-        .DIGITS (7),
-        .RW     (28)
+        .DIGITS (6),
+        .RW     (31)
     ) u_rows (
         .multiplicand (direction_q),
-        .digits       (scale_digits),
+        .digits       (displacement_digits),
         .rows         (product_rows)
     );
 
     mvr_carry_save #(
         .ROWS  (8),
-        .WIDTH (28)
+        .WIDTH (31)
     ) u_product_tree (
-        .rows  (product_rows),
+        .rows  ({31'd1023, product_rows}),
         .sum   (product_sum),
         .carry (product_carry)
     );
 
     wire        product_clk;
-    reg  [27:0] product_sum_q;
-    reg  [27:0] product_carry_q;
+    reg  [30:0] product_q;
     reg  [16:0] base_position_q;
 
     mvr_clock_gate u_product_gate (
@@ -131,8 +131,7 @@ module mvr_vertex_unit (
     );
 
     always @(posedge product_clk) begin
-        product_sum_q   <= product_sum;
-        product_carry_q <= product_carry;
+        product_q       <= product_sum + product_carry;
         base_position_q <= position_sum[21:5];
     end
 
@@ -140,8 +139,20 @@ module mvr_vertex_unit (
     // Displaced position
     // ------------------------------------------------------------------
 
-    // Rounds half up: X = P + ((D * t + 1024) >>> 11)
-    wire [27:0] displaced = product_sum_q + product_carry_q + {base_position_q, 11'd0} + 28'd1024;
+    // X = P + floor(M / 2047), which rounds D * d / 2047 half up. With
+    // M = 2048 a + b, M = 2047 a + (a + b), and a + b is split the same
+    // way once more: a + b = 2048 a2 + b2, with a2 the top bits of a plus
+    // the carry of its low bits and b, so that a2 + b2 lies in -256 to
+    // 2303 and adds -1, 0 or 1 more. Only the low 17 bits of a are kept.
+    wire [11:0] low_sum  = {1'b0, product_q[21:11]} + {1'b0, product_q[10:0]};
+    wire [12:0] wrap_sum = {{4{product_q[30]}}, product_q[30:22]} + {12'd0, low_sum[11]}
+                           + {2'b00, low_sum[10:0]};
+    wire        wrap_down = wrap_sum[12];
+    wire        wrap_up   = ~wrap_sum[12] & (wrap_sum[11] | &wrap_sum[10:0]);
+    wire [16:0] wrap      = wrap_down ? 17'h1_FFFF : {16'd0, wrap_up};
+
+    wire [16:0] displaced = base_position_q + product_q[27:11] + {{8{product_q[30]}}, product_q[30:22]}
+                            + {16'd0, low_sum[11]} + wrap;
 
     wire        sum_clk;
     reg  [16:0] displaced_q;
@@ -154,7 +165,7 @@ module mvr_vertex_unit (
     );
 
     always @(posedge sum_clk) begin
-        displaced_q <= displaced[27:11];
+        displaced_q <= displaced;
     end
 
     // ------------------------------------------------------------------
@@ -252,6 +263,6 @@ module mvr_vertex_unit (
                            late_q  ? late_value_q : diagonal_average[16:1];
 
     wire unused_bits = ^{direction_sum[4:0], position_sum[24:22], position_sum[4:0],
-                         displaced[10:0], low_average[0], diagonal_average[0]};
+                         low_average[0], diagonal_average[0]};
 
 endmodule

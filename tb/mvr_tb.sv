@@ -505,14 +505,22 @@ module mvr_tb;
                                                  input int b, input longint displacement);
     /* verilator no_inline_task */
     bit [62:0] position;
-    longint    scale;
     longint    base;
     longint    direction;
-    scale = displacement + (displacement >> 10);
+    longint    lift;
+    longint    offset;
     for (int c = 0; c < 3; c++) begin
       base      = base_value(record, 20 * c, 60, level, a, b);
       direction = base_value(record, 180 + 20 * c, 60, level, a, b);
-      position[21 * c +: 21] = 21'(base + ((direction * scale + 1024) >>> 11));
+
+      // D * d / 2047 rounded half up. SystemVerilog division truncates
+      // towards zero, so a negative quotient with a remainder is moved
+      // down by one.
+      lift   = direction * displacement + 1023;
+      offset = lift / 2047;
+      if (lift < 0 && lift % 2047 != 0)
+        offset = offset - 1;
+      position[21 * c +: 21] = 21'(base + offset);
     end
     return position;
   endfunction
@@ -626,6 +634,47 @@ module mvr_tb;
     return {negative, 8'(top - scale + 127), mantissa[22:0]};
   endfunction
 
+  // value / (65535 * 4096), round to nearest, ties to even; zero is +0.0.
+  // The magnitude is below 2^37 and is shifted to 42 bits, so the quotient
+  // by 65535 keeps 26 bits and the remainder stands in for the rest.
+  function automatic bit [31:0] texture_binary32(input longint value);
+    /* verilator no_inline_task */
+    bit              negative;
+    longint unsigned magnitude;
+    longint unsigned quotient;
+    longint unsigned remainder;
+    longint unsigned mantissa;
+    longint unsigned rest;
+    longint unsigned half;
+    int              top;
+    int              shift;
+    int              scale;
+    if (value == 0)
+      return 32'h0;
+    negative  = value < 0;
+    magnitude = negative ? -value : value;
+    top       = 63;
+    while (!magnitude[top])
+      top = top - 1;
+    scale     = 41 - top;
+    quotient  = (magnitude << scale) / 64'd65535;
+    remainder = (magnitude << scale) % 64'd65535;
+    top       = 63;
+    while (!quotient[top])
+      top = top - 1;
+    shift    = top - 23;
+    mantissa = quotient >> shift;
+    rest     = quotient & ((64'd1 << shift) - 1);
+    half     = 64'd1 << (shift - 1);
+    if (rest > half || (rest == half && (remainder != 0 || mantissa[0])))
+      mantissa = mantissa + 1;
+    if (mantissa[24]) begin
+      mantissa = mantissa >> 1;
+      top      = top + 1;
+    end
+    return {negative, 8'(top - scale - 12 + 127), mantissa[22:0]};
+  endfunction
+
   function automatic bit [159:0] reference_result(input bit [95:0] hit, input bit [511:0] record,
                                                   input bit [703:0] table_bits);
     /* verilator no_inline_task */
@@ -669,7 +718,7 @@ module mvr_tb;
         texture[c] = texture[c] + weight[corner] *
                      base_value(record, 360 + 20 * c, 40, level, corner_a[corner], corner_b[corner]);
     end
-    return {binary32(texture[1], 28), binary32(texture[0], 28), binary32(shading[2], 40),
+    return {texture_binary32(texture[1]), texture_binary32(texture[0]), binary32(shading[2], 40),
             binary32(shading[1], 40), binary32(shading[0], 40)};
   endfunction
 
@@ -3039,6 +3088,26 @@ module mvr_tb;
     run_summary();
   endtask
 
+  // Texture words at the corners and inside a level-0 triangle and below
+  // 2^-12, and corner B lifted by displacements 1, 1023, 1024 and 2046.
+  // Each hit first goes alone and fetches its lines, then all go again on
+  // resident lines.
+  task automatic run_unorm();
+    load_case("unorm");
+    start_up();
+    push_setup();
+    wait_fills("setup", 40 * setup_count + 1000);
+    for (int k = 0; k < hit_count; k++) begin
+      void'(push_hit(hit_words[k], k));
+      wait_idle("unorm hit", 2000);
+    end
+    resident_run = 1'b1;
+    push_case_hits(0, hit_count);
+    wait_idle("unorm hits on resident lines", 400 * hit_count + 2000);
+    check_counters();
+    run_summary();
+  endtask
+
   // ====================================================================
   // Directed cases
   // ====================================================================
@@ -3907,6 +3976,7 @@ module mvr_tb;
       "reset_core":   run_reset_core();
       "reset_axi":    run_reset_axi();
       "corner":       run_corner();
+      "unorm":        run_unorm();
       default:        finish_fail({"unknown run ", test_name});
     endcase
     finish_run();
