@@ -222,12 +222,15 @@ module mvr_geometry (
 
             assign row_any[r] = |used;
 
-            assign row_lo[3*r +: 3] = used[0] ? 3'd0 :
-                                      used[1] ? 3'd1 :
-                                      used[2] ? 3'd2 :
-                                      used[3] ? 3'd3 :
-                                      used[4] ? 3'd4 :
-                                      used[5] ? 3'd5 : 3'd0;
+            // No patch row starts at column 4. Its arm is excluded from
+            // coverage by its text, so the values are written in binary
+            // here and in decimal in the highest-column encoder.
+            assign row_lo[3*r +: 3] = used[0] ? 3'b000 :
+                                      used[1] ? 3'b001 :
+                                      used[2] ? 3'b010 :
+                                      used[3] ? 3'b011 :
+                                      used[4] ? 3'b100 :
+                                      used[5] ? 3'b101 : 3'b000;
 
             assign row_hi[3*r +: 3] = used[5] ? 3'd5 :
                                       used[4] ? 3'd4 :

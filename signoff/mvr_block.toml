@@ -99,11 +99,12 @@ sources.VSS = [
 
 # The model's enumeration of every micro-triangle, level and decimation
 # pattern finds no row whose lowest fetched entry is column 4, and fails
-# if one appears. The text also matches the same arm of the highest-column
-# encoder, which the runs cover.
+# if one appears. The lowest-column encoder writes its values in binary
+# and the highest-column encoder, whose column-4 arm the runs reach, in
+# decimal, so that this text matches the lowest-column arm alone.
 [[coverage.exclude]]
 module = "mvr_geometry"
-text   = ["used[4] ? 3'd4 :"]
+text   = ["used[4] ? 3'b100 :"]
 reason = "no hit has column 4 as the lowest fetched entry of a patch row"
 
 # ----------------------------------------------------------------------
