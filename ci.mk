@@ -72,7 +72,7 @@ ci-model:
 
 # Design description, lock and testbench
 ci-function:
-	signoff run signoff/mvr.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/mvr_trunk.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci-function
 
 # Full-size flow through detailed routing and the ECO stage. The thread
 # count is the one the recorded runs used, so the results repeat.
@@ -96,7 +96,7 @@ ci-hold: $(HOLD_DIR)/final.odb
 	python3 scripts/check_route.py hold $(HOLD_DIR)/hold.log
 
 # Constraints and taps on the placed layout
-CI_EARLY_CONFIG ?= signoff/mvr.toml
+CI_EARLY_CONFIG ?= signoff/mvr_trunk.toml
 ci-early:
 	signoff run $(CI_EARLY_CONFIG) --early $(BUILD_DIR)/place.def -j 2 --out $(SIGNOFF_OUT)/ci-early
 
