@@ -10,7 +10,9 @@ The trunk copies a clock gate once for every tap that its registers
 reach, and names the copy after the gate and the tap net. A copy may
 stand for its gate only where its enable and test enable carry the
 gate's signals and its clock comes from the same port in the same
-sense, through buffers and inverters alone. Each of these is checked;
+sense, through buffers and inverters alone. An enable may also come
+from a duplicate of the gate's enable driver, a cell of the same
+function on the same inputs. Each of these is checked;
 then the loads of every copy's gated clock move to the gate's own, and
 the copy is taken out. The folded netlist can then be proved against
 the RTL as the builder's layouts are.
@@ -71,6 +73,35 @@ def source(net, drivers, instances):
     return net, inversions % 2
 
 
+# A logic cell's function without its drive strength and Vt flavour
+def function(cell):
+    return re.sub(r"x\d*p?\d*[a-z]*$", "", cell.split("_ASAP7")[0])
+
+
+COMMUTATIVE = ("AND", "OR", "NAND", "NOR", "XOR", "XNOR")
+
+
+# The layout's repair may duplicate the gate that drives an enable. Two
+# sources are the same signal when they are one net, or when both are
+# driven by cells of one function whose inputs have the same sources,
+# taken as a set where the function's inputs commute.
+def same_signal(first, second, drivers, instances):
+    if first == second:
+        return True
+    (net_a, inverted_a), (net_b, inverted_b) = first, second
+    if inverted_a != inverted_b or net_a not in drivers or net_b not in drivers:
+        return False
+    cell_a, pins_a = instances[drivers[net_a]][:2]
+    cell_b, pins_b = instances[drivers[net_b]][:2]
+    if function(cell_a) != function(cell_b):
+        return False
+    inputs_a = {pin: source(net, drivers, instances) for pin, net in pins_a.items() if pin not in OUTPUTS}
+    inputs_b = {pin: source(net, drivers, instances) for pin, net in pins_b.items() if pin not in OUTPUTS}
+    if function(cell_a).startswith(COMMUTATIVE) and set(inputs_a) == set(inputs_b):
+        return sorted(inputs_a.values()) == sorted(inputs_b.values())
+    return inputs_a == inputs_b
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
@@ -100,7 +131,8 @@ def main():
     for copy, gate in sorted(copies.items()):
         copy_pins, gate_pins = instances[copy][1], instances[gate][1]
         for pin in ("ENA", "SE"):
-            if source(copy_pins[pin], drivers, instances) != source(gate_pins[pin], drivers, instances):
+            if not same_signal(source(copy_pins[pin], drivers, instances),
+                               source(gate_pins[pin], drivers, instances), drivers, instances):
                 fail(f"{copy} takes {pin} from {copy_pins[pin]}, not from the source of {gate_pins[pin]}")
         for name, pins in ((copy, copy_pins), (gate, gate_pins)):
             root, inverted = source(pins["CLK"], drivers, instances)
