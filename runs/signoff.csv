@@ -29,15 +29,15 @@ mvr_hold,timed_endpoints,95552
 mvr_hold,wire_length_um,829154
 mvr_trunk,bench_gather_cycles,6
 mvr_trunk,bench_resident_cycles_per_hit,4
-mvr_trunk,cell_area_um2,16521.3
+mvr_trunk,cell_area_um2,17126.7
 mvr_trunk,core_area_um2,51964.4
 mvr_trunk,die_area_um2,53013.6
 mvr_trunk,excepted_endpoints,0
 mvr_trunk,exceptions,2
-mvr_trunk,hold_slack_ns,0.006436
+mvr_trunk,hold_slack_ns,0.00672
 mvr_trunk,period_ns,0.709
-mvr_trunk,power_mw,177.502
-mvr_trunk,setup_slack_ns,0.012035
-mvr_trunk,synth_cells,84115
-mvr_trunk,timed_endpoints,95766
-mvr_trunk,wire_length_um,807050
+mvr_trunk,power_mw,180.14
+mvr_trunk,setup_slack_ns,0.007219
+mvr_trunk,synth_cells,88848
+mvr_trunk,timed_endpoints,95952
+mvr_trunk,wire_length_um,822685
