@@ -249,9 +249,10 @@ reset input into the domain's active-high synchronous ``rst``.
 8. Clock distribution
 =====================
 
-This section describes the ``clk`` distribution of release 1.2
-(``make CLOCK_STRUCTURE=trunk``), built in runs 20 to 24; run 24 is the
-release's layout. Runs 18 and 19, releases 1.0 and 1.1, leave the
+This section describes the ``clk`` distribution of releases 1.2 and
+1.3 (``CLOCK_STRUCTURE=trunk``, the default), built in runs 20 to 24;
+runs 24 and 25 are the releases' layouts, and the figures below are
+run 24's. Runs 18 and 19, releases 1.0 and 1.1, leave the
 whole tree to the tree builder. The trunk variant
 builds the upper part by script in the clock tree stage
 (flow/trunk.tcl), and the builder works below the taps only.

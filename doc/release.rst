@@ -10,9 +10,114 @@ Insulator-MVR releases
 Each release hands the Insulator-MVR block to the RT core's integration
 as one flat ASAP7 block at 1.41 GHz, with 18 SRAM macros and three
 reconstruction lanes. A release is named by the commits that define it.
-The repository holds no tags.
+The repository holds no tags. Releases 1.0 to 1.2 share the RTL before
+the formats of release 1.3, and their make targets below build them at
+commit 1f2f7a0.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is run 25 of the run table: the RTL with displacements
+decoded as unorm11 and texture coordinates as ST / (65535 * 4096)
+(interface datasheet, sections 3.2 and 3.5), laid out again with the
+flow, clock trunk, outline, pins and pin order of release 1.2. The
+SRAM macros are now timed with the plan's 330 ps of clock to output at
+SS, and the SRAM path check reports those paths. It is a function
+release: the results of the block change, the ports and the interface
+timing do not. The 615 signal pins and the die of run 25 equal those of
+release 1.2's pin stage.
+
+1.1 Content
+-----------
+
+The release is defined by the commits below.
+
+======================  ==========  ==============================================
+Item                    Commit      Note
+======================  ==========  ==============================================
+Interface datasheet     9dcfe39     eleven port rules stated, no change of
+                                    behaviour
+CI routed check         22d54b5     route.log judged where the ECO has nothing
+                                    to do
+Power step, make        e642854     the power step keeps a starting setup under
+                                    12 ps; make builds the trunk layout alone
+SRAM read paths         63aff4b     late derate 330 / 218, make sram-paths
+RTL, model, testbench   69b1237     unorm formats, bench run ``unorm``
+Coverage exclusion      ee42111     the column-4 arm of the lowest-column
+                                    encoder alone
+CI configuration        4c731d4     function checks read signoff/mvr_trunk.toml
+Gate copy fold          3be629e     an enable from a duplicated driver
+Layout (run 25)         ee42111     ``make hold``, final DEF a6b3fabb
+Sign-off record         86e09e5     runs/signoff.csv, rows ``mvr_trunk``
+Release notes           this one    the commit that adds release 1.3 here
+======================  ==========  ==============================================
+
+The layout is built in build/mvr_trunk and build/mvr_trunk_hold by
+``make``; ``make views`` and ``make views-check`` work on it. The
+layouts of releases 1.0 to 1.2 are no longer built from this RTL.
+
+1.2 Sign-off
+------------
+
+The whole run with ``--record`` was ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in a clean clone of commit
+ee42111 with an empty build folder and an empty HOME (signoff 1.6d). It
+rebuilt run 25 byte for byte (final DEF a6b3fabb) and ended in ``SIGNOFF
+PASS mvr_trunk: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``, writing the ``mvr_trunk`` rows of
+runs/signoff.csv (commit 86e09e5). Its own checks stopped at the fold of
+the clock gate copies for the equivalence proof, which met an enable
+driver that the layout's repair had duplicated; the fold was mended
+(3be629e), and the equivalence proof, the floorplan check and the views
+check then passed on the same build, as the other own checks had (run
+record on the unorm formats, section 5).
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=8`` in a clean clone of commit 86e09e5, with an empty
+build folder and an empty HOME, rebuilt run 25 byte for byte (final DEF
+a6b3fabb) and ended in ``SIGNOFF PASS mvr_trunk: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` (record 16 of 16,
+release true, nothing unrun), with the figures of the run with
+``--record``; every own check and the views check passed after it, and
+make exited 0 after 79 minutes. It is the run of the run record on the
+unorm formats, section 7.
+
+The main figures are listed below against release 1.2's run 24. Hold
+cells are counted by scripts/hold_cells.py, the SLVT share by the Vt
+check and the insertion by the clock report; every other figure is
+sign-off's.
+
+==============================  ==================  ==================
+Figure                          Run 24              Run 25
+==============================  ==================  ==================
+Setup WNS, func, SS             +12.04 ps           +7.22 ps
+SRAM read paths at 330 ps, SS   not timed           +8.6 ps
+Hold WNS, FF, both modes        +6.44 ps            +6.72 ps
+clk skew, SS                    47.8 ps             62.8 ps
+clk insertion, farthest, SS     459.1 ps            480.8 ps
+Port register skew, clk, SS     14.1 ps             19.7 ps
+Power, TT, workload             177.50 mW           180.14 mW
+Clock network power, TT         9.29 mW             9.41 mW
+Static IR drop, VDD / VSS       1.22% / 1.47%       1.54% / 1.61%
+Cells, placed                   95,566              101,336
+Hold cells                      2,784               2,979
+SLVT share                      6.9%                15.4%
+==============================  ==================  ==================
+
+1.3 Open items
+--------------
+
+The release has no open sign-off item, and signoff/pending is empty.
+Release 1.2's clock targets are missed by more than on run 24: ``clk``
+skew at SS 62.8 ps against 30 ps, insertion at the farthest register
+480.8 ps against 300 ps, and 2,979 hold cells against 2,000. Power is
+2.6 mW above release 1.2's, because the power step worked from 7.13 ps
+of setup instead of 12 ps and the arithmetic grew. The limitations of
+the earlier releases stand, and the integration notes list them
+(section 10).
+
+
+2. Release 1.2
 ==============
 
 Release 1.2 is run 24 of the run table: the block laid out again on the
@@ -24,9 +129,9 @@ RT core's floorplan and abstract do not change. It is a clock and
 power job: the clock network draws 9.29 mW against 9.33 mW and the
 block 177.50 mW against 178.47 mW, with more setup margin (+12.04 ps
 against +8.95 ps) and hold kept above 6 ps (+6.44 ps at FF). Three of
-its clock targets are not met (section 1.3).
+its clock targets are not met (section 2.3).
 
-1.1 Content
+2.1 Content
 -----------
 
 The release is defined by the commits below.
@@ -57,7 +162,7 @@ byte for byte (ECO DEF 27c33a68, final DEFs c75c594b and c445f607).
 into build/mvr_trunk_hold/views, and ``make CLOCK_STRUCTURE=trunk
 views-check`` checks them (integration notes, section 1).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The whole run with ``--record`` was ``signoff run
@@ -113,7 +218,7 @@ Wire                            829,154 um          807,050 um
 
 n/r: not kept for run 19.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The release has no open sign-off item, and signoff/pending is empty.
@@ -134,7 +239,7 @@ The limitations of release 1.1 stand, and the integration notes list
 them (section 10).
 
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is run 19 of the run table, a hold ECO on release 1.0's
@@ -143,7 +248,7 @@ of hold in sign-off, in both modes and at every corner, where run 18
 kept +4.3 ps at FF (run record on the hold ECO). Logic, placement,
 clock tree and pins are those of run 18.
 
-2.1 Content
+3.1 Content
 -----------
 
 The release is defined by the commits below.
@@ -169,7 +274,7 @@ via resistances, the extraction that sign-off makes, where release 1.0
 shipped the layout tool's, which leaves them out (integration notes,
 section 1).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The whole run with ``--record`` was ``make signoff
@@ -191,7 +296,7 @@ README's: hold +6.75 ps at FF in both modes (+9.02 TT, +12.63 SS),
 setup +8.95 ps at SS, frozen 17 cells added, 0 moved, 31 nets
 rerouted. Commits after d649b1d change documents only.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The release has no open sign-off item, and signoff/pending is empty.
@@ -199,12 +304,12 @@ The limitations of release 1.0 below stand, but for hold, and the
 integration notes list them (section 10).
 
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is routed run 18 of the run table in runs/.
 
-3.1 Content
+4.1 Content
 -----------
 
 The release is defined by the commits below.
@@ -228,7 +333,7 @@ the filled and merged GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlists for timing and for LVS, the SPEF and the stand-alone SDC of
 both modes.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Two whole runs of the sign-off command judged run 18, both in the
@@ -263,7 +368,7 @@ netlist, the Vt share, the clock report at SS, TT and FF, the scan
 shift simulation through all 16 chains, the equivalence proof of the
 routed netlist, the floorplan check and the views check.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The release has no open sign-off item, and signoff/pending is empty.

@@ -314,11 +314,11 @@ testbench's runs cover every counted line and branch of the RTL
 
 The self-checking testbench drives the block's ports only and compares
 every result with the model's. It has eleven runs, each named by its
-``+test`` argument, and the sign-off ``bench`` check makes all of them
-in Verilator in 10.1 s together, against the 40 s allowed. Each
-requirement and the run that shows it are listed below. The figures
-are those of the runs made for the run record on the surviving
-mutants.
+``+test`` argument, and the sign-off ``bench`` check simulates all of
+them in Verilator in 3.5 s together (run 25's whole sign-off run),
+against the 40 s allowed. Each requirement and the run that shows it
+are listed below. The figures are those of the runs made for the run
+record on the surviving mutants and, for ``unorm``, of run 25.
 
 =================================  ================  ========================================
 Requirement                        Run               Shown by
@@ -487,7 +487,9 @@ three lanes (run 11), 84,245 after the first change since the freeze
 hold repair and the ECO stage, the routed block of run 18 holds 94,889
 cells besides its taps and the fill, 2,775 of them hold buffers.
 Release 1.2's run 24, with the clock trunk and a hold ECO, holds 95,566
-placed cells, 2,784 of them hold cells.
+placed cells, 2,784 of them hold cells. The unorm RTL of release 1.3
+synthesizes to 88,848 cells with 22,685 flip-flops, and its run 25
+holds 101,336 placed cells, 2,979 of them hold cells.
 
 10. Sign-off
 ============
@@ -499,8 +501,9 @@ in SIGNOFF PASS, and the project's own checks passed on it (run record
 on the sign-off of run 18). Release 1.1 (run 19, a hold ECO on run 18)
 and release 1.2 (run 24, the same RTL laid out again with a clock
 trunk) were signed off in the same way, each with a whole run with
-``--record`` and a release run (Insulator-MVR releases, sections 1 and
-2).
+``--record`` and a release run. Release 1.3 (run 25, the RTL with the
+unorm formats laid out with the flow of release 1.2) was signed off
+the same way (Insulator-MVR releases, sections 1 to 3).
 
 11. RTL freeze
 ==============

@@ -54,6 +54,7 @@ Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SL
 22   2026-12-22  hold    +5.5      0       +6.7       n/a       0    94,862   21.1%  65.7%
 23   2026-12-23  hold    +13.1     0       +6.7       n/a       0    95,622   19.9%  65.8%
 24   2026-12-23  hold    +12.0     0       +6.8       n/a       0    95,566   6.9%   65.3%
+25   2026-12-24  hold    +6.4      0       +6.7       n/a       0    101,336  15.4%  66.5%
 ===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
 
 2. Runs
@@ -161,6 +162,13 @@ The runs are described below, with what changed from the one before.
     setup. Sign-off (whole run with ``--record``, SIGNOFF PASS): setup
     +12.0 ps at SS, hold +6.4 ps at FF, power 177.50 mW, clock network
     9.29 mW, skew 47.8 ps at SS, 2,784 hold cells. Release 1.2's layout.
+25. Run 24's flow on the RTL with unorm displacements and texture
+    coordinates, with the SRAMs derated to 330 ps of clock to output,
+    and a power step that keeps the starting setup where it is under
+    12 ps (run record on the unorm formats). Sign-off (whole run with
+    ``--record``, SIGNOFF PASS): setup +7.2 ps at SS, hold +6.7 ps at
+    FF, power 180.14 mW, skew 62.8 ps at SS, 2,979 hold cells, SRAM
+    read paths +8.6 ps at 330 ps. Release 1.3's layout.
 
 3. Sign-off
 ===========
@@ -170,25 +178,46 @@ records on the sign-off of routed layouts (runs 7 and 9), on the whole
 runs of runs 14 to 16 in the history of this file, and on the sign-off
 of run 18 (release 1.0). Figures that rest on the SRAMs' timing views
 are estimates, because those views are typical only. The picture
-runs/layout.png shows run 19, drawn by ``make hold``, and
-runs/layout_trunk.png shows run 24 with its trunk and taps, drawn by
-``make CLOCK_STRUCTURE=trunk hold``.
+runs/layout.png shows run 19, drawn by ``make hold`` at commit
+1f2f7a0, and runs/layout_trunk.png shows run 25 with its trunk and
+taps, drawn by ``make hold``.
 
-Run 24 is judged by signoff/mvr_trunk.toml. Its whole run with
-``--record`` (``signoff run signoff/mvr_trunk.toml -j 4 --record`` on
-the build of commit e8c6b94's flow) wrote the ``mvr_trunk`` rows of
-runs/signoff.csv and ended in SIGNOFF PASS with 29 checks passed and
-antenna, rebuilt, levels, faults and record not applicable; the run
-record on the lean clock trunk, section 4, has the excerpt. The
-release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean
-clone of commit 679bb4c with an empty build folder and an empty HOME.
-It rebuilt run 18 (ECO DEF 27c33a68, final DEF c75c594b), run 19
+Run 25 is judged by signoff/mvr_trunk.toml. Its whole run with
+``--record`` was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``
+in a clean clone of commit ee42111 with an empty build folder and an
+empty HOME. It rebuilt run 25 byte for byte (final DEF a6b3fabb), wrote
+the ``mvr_trunk`` rows of runs/signoff.csv (commit 86e09e5) and ended in
+``SIGNOFF PASS mvr_trunk: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``. The own checks after it stopped at
+the fold of the clock gate copies, which was mended (3be629e); the rest
+were run after it and passed (run record on the unorm formats, section
+5). The release run, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=8`` in a clean clone of commit 86e09e5, with an empty
+build folder and an empty HOME, rebuilt run 25 byte for byte (final DEF
+a6b3fabb) and ended in ``SIGNOFF PASS mvr_trunk: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` (record 16 of 16,
+release true, nothing unrun), with the figures of the run with
+``--record``; every own check and the views check passed after it, and
+make exited 0 after 79 minutes.
+
+Runs 18, 19 and 24 below were built and judged at their own commits,
+and are rebuilt at commit 1f2f7a0.
+
+Run 24 was judged by signoff/mvr_trunk.toml as it stood then. Its whole
+run with ``--record`` (``signoff run signoff/mvr_trunk.toml -j 4
+--record`` on the build of commit e8c6b94's flow) wrote the
+``mvr_trunk`` rows of runs/signoff.csv and ended in SIGNOFF PASS with 29
+checks passed and antenna, rebuilt, levels, faults and record not
+applicable; the run record on the lean clock trunk, section 4, has the
+excerpt. The release run was ``make signoff SIGNOFF_FLAGS=--release`` in
+a clean clone of commit 679bb4c with an empty build folder and an empty
+HOME. It rebuilt run 18 (ECO DEF 27c33a68, final DEF c75c594b), run 19
 (c445f607) and run 24 (clock stage DEF be6c6f42, final DEF 5d73c0d3)
 byte for byte. Its sign-off ended in ``SIGNOFF PASS mvr_trunk: 30
-passed; not applicable: antenna, rebuilt, levels, faults`` (record 16
-of 16) with the figures of the run with ``--record``, and the own
-checks and the views check passed after it, in 115 minutes in all
-(run record on the lean clock trunk, section 8).
+passed; not applicable: antenna, rebuilt, levels, faults`` (record 16 of
+16) with the figures of the run with ``--record``, and the own checks
+and the views check passed after it, in 115 minutes in all (run record
+on the lean clock trunk, section 8).
 
 Run 19 is judged by its own configuration, signoff/mvr_hold.toml. The
 whole run with ``--record`` was ``make signoff SIGNOFF_FLAGS=--record``
