@@ -14,8 +14,8 @@
 # constraints read again on its extraction, and gives each SLVT cell off
 # the clock network its LVT twin, which has the same footprint and pins,
 # in rounds from the most setup slack down. After each round the ends
-# that fall under the margin take back the SLVT cells of that round on
-# their paths. Nothing moves and no wire changes, so the wires are
+# that fall under the setup they keep take back the SLVT cells of that
+# round on their paths. Nothing moves and no wire changes, so the wires are
 # extracted once. Hold at FF only gains, and the hold ECO, which runs
 # next, reads the result again. The step runs on the trunk's layout
 # only, on its copy of the finished database, which it leaves as
@@ -31,8 +31,9 @@ file mkdir $reports
 # ----------------------------------------------------------------------
 
 # Setup that every end keeps at SS on this extraction (ps), that of the
-# useful skew step. Where the layout starts under it, the worst setup at
-# the start is kept instead.
+# useful skew step. An end that starts under it keeps its own setup at
+# the start instead, so that one end short of the margin does not let
+# every other end down to its slack (run 25 kept 7.13 ps at all ends).
 set power_setup_margin 12
 
 # Rounds: a cell whose worst path has at least this much setup at SS
@@ -97,10 +98,32 @@ extract_layout power_before
 report_figures power_before
 set start_setup [worst_setup_slow]
 set start_hold [worst min]
-set power_floor [expr {min($power_setup_margin, $start_setup)}]
-if {$start_setup < $power_setup_margin} {
-    puts [format "power: setup at SS is %.2f ps, under the margin of %.1f ps, which is kept instead" \
-        $start_setup $power_setup_margin]
+
+# Ends under the margin at SS and their setup at the start (ps)
+proc short_ends {} {
+    global power_setup_margin
+    return [find_timing_paths -path_delay max -scenes slow -slack_max $power_setup_margin \
+                -group_path_count 100000 -endpoint_path_count 1]
+}
+set held {}
+foreach path [short_ends] {
+    dict set held [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+puts [format "power: %d ends under the margin of %.1f ps at the start keep their own setup, worst %.2f ps" \
+    [dict size $held] $power_setup_margin $start_setup]
+
+# Paths whose end has fallen under what it keeps
+proc short_paths {} {
+    global held power_setup_margin
+    set short {}
+    foreach path [short_ends] {
+        set end [get_full_name [get_property $path endpoint]]
+        set floor [expr {[dict exists $held $end] ? [dict get $held $end] : $power_setup_margin}]
+        if {[get_property $path slack] < $floor} {
+            lappend short $path
+        }
+    }
+    return $short
 }
 
 # SLVT cells off the clock network: no macro, filler or tap, no cell
@@ -162,15 +185,14 @@ if {$start_setup > 0} {
             dict set swapped $inst $threshold
         }
         set reverted 0
-        for {set pass 1} {[worst_setup_slow] < $power_floor} {incr pass} {
+        for {set pass 1} {[llength [set short [short_paths]]]} {incr pass} {
             if {$pass > $power_revert_passes} {
                 error "power: setup still under the margin after $power_revert_passes passes of round $threshold"
             }
-            # The cells given LVT on the paths under the margin, this
-            # round's first of all, get SLVT back.
+            # The cells given LVT on the paths under what their ends keep,
+            # this round's first of all, get SLVT back.
             set back 0
-            foreach path [find_timing_paths -path_delay max -scenes slow \
-                              -slack_max $power_floor -group_path_count 500 -endpoint_path_count 1] {
+            foreach path $short {
                 foreach point [get_property $path points] {
                     set pin [get_property $point pin]
                     if {[get_property $pin is_port]} continue
@@ -196,8 +218,8 @@ if {$start_setup > 0} {
                 }
             }
             if {!$back} {
-                error [format "power: setup %.2f ps under the margin with no LVT cell of round %s or before on its paths" \
-                    [worst_setup_slow] $threshold]
+                error [format "power: %d ends under what they keep with no LVT cell of round %s or before on their paths" \
+                    [llength $short] $threshold]
             }
             incr reverted $back
         }
