@@ -24,3 +24,12 @@ gds   = "build/mvr_trunk_hold/final.gds"
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.006
+
+# Setup at SS keeps release 1.2's +8.95 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.00895
+
+# Release 1.2 also held power at TT on the workload to 178.47 mW or less
+# (power_mw at most 178.47). Release 1.4 does not hold it: its layout
+# draws more, and the README lists the target as missed.
