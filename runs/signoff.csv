@@ -36,8 +36,8 @@ mvr_trunk,excepted_endpoints,0
 mvr_trunk,exceptions,2
 mvr_trunk,hold_slack_ns,0.00672
 mvr_trunk,period_ns,0.709
-mvr_trunk,power_mw,180.14
-mvr_trunk,setup_slack_ns,0.007219
+mvr_trunk,power_mw,180.227
+mvr_trunk,setup_slack_ns,0.009733
 mvr_trunk,synth_cells,88848
 mvr_trunk,timed_endpoints,95952
 mvr_trunk,wire_length_um,822685
