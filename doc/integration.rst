@@ -11,25 +11,31 @@ Insulator-MVR is hardened as one flat ASAP7 block (level ``mvr``) at
 1.41 GHz, with 18 SRAM macros and three reconstruction lanes. The RT
 core places it as a hard macro, connects its south and west edge pins,
 times it with the views of section 1 and feeds its supply from bumps
-that land on its M9 straps. The layout at hand-off is run 25 of release
-1.3. Its RTL decodes displacements as unorm11 and returns texture
-coordinates as ST / (65535 * 4096) (Insulator-MVR interface datasheet,
-sections 3.2 and 3.5). It is laid out with release 1.2's flow: its own
-clock trunk (microarchitecture document, section 8), a power step that
-gives SLVT cells with setup to spare their LVT twins, and a hold ECO.
-The power step now starts from the lower of its 12 ps margin and the
-layout's own setup, and the SRAM macros are timed with 330 ps of clock
-to output at every corner (section 9). Its outline, pins and pin order
-are those of releases 1.1 and 1.2. Sign-off no longer freezes them, so
-the 615 signal pins and the die area of the final DEF were compared
-with those of release 1.2's pin stage instead (run record on the unorm
-formats, section 2). The same floorplan scripts build its slice grids
-and power grid.
+that land on its M9 straps. The layout at hand-off is run 26 of release
+1.4. It is run 25's routed layout of release 1.3's RTL, which decodes
+displacements as unorm11 and returns texture coordinates as
+ST / (65535 * 4096) (Insulator-MVR interface datasheet, sections 3.2
+and 3.5). It is laid out with release 1.2's flow: its own clock trunk
+(microarchitecture document, section 8), a power step that gives SLVT
+cells with setup to spare their LVT twins, and a hold ECO. The power
+step of run 26 lets an end that starts under its 12 ps setup margin
+keep its own starting setup and holds every other end at 12 ps, where
+run 25 held every end at the worst starting setup, and the hold ECO
+runs again after it. Synthesis, placement, clock tree and routing are
+those of run 25. Run 26 meets release 1.2's setup target of +8.95 ps
+at SS again, and sign-off holds that target as a goal. The SRAM macros
+are timed with 330 ps of clock to output at every corner (section 9).
+Its outline, pins and pin order are those of releases 1.1 and 1.2.
+Sign-off no longer freezes them, so the 615 signal pins and the die
+area of run 25's final DEF were compared with those of release 1.2's
+pin stage instead (run record on the unorm formats, section 2), and
+run 26's final DEF holds the same pins and die area as run 25's. The
+same floorplan scripts build its slice grids and power grid.
 The whole sign-off run with ``--record`` and the release run, in
 clean clones, both ended in SIGNOFF PASS on it (Insulator-MVR
 releases, section 1.2). A figure marked 18 or
-19 is from an earlier release and holds for run 25 because the item
-did not change; every other figure is run 25's. Run numbers are those
+19 is from an earlier release and holds for run 26 because the item
+did not change; every other figure is run 26's. Run numbers are those
 of the run table in runs/. Releases 1.0 to 1.2 (runs 18, 19 and 24)
 were built from the RTL before the formats of release 1.3, and the
 release notes name the commit that builds them.
@@ -39,24 +45,25 @@ The main figures of the block are listed below.
 ==============================  ==============================  ======
 Figure                          Value                           Run
 ==============================  ==============================  ======
-Die (outline)                   324.54 x 163.35 um              25
-Core                            322.38 x 161.19 um, 1.08 um     25
+Die (outline)                   324.54 x 163.35 um              26
+Core                            322.38 x 161.19 um, 1.08 um     26
                                 inside the die on every side
-Cells, placed                   101,336, not counting taps      25
+Cells, placed                   101,336, not counting taps      26
                                 and fillers
-Scan flip-flops                 22,685                          25
-Setup WNS, SS, func             +7.22 ps (sign-off)             25
-Hold WNS, worst corner          +6.72 ps at FF, both modes      25
+Scan flip-flops                 22,685                          26
+Setup WNS, SS, func             +9.73 ps at the fill port's     26
+                                ready register (sign-off)
+Hold WNS, worst corner          +6.72 ps at FF, both modes      26
                                 (sign-off)
-Power, TT, workload             180.14 mW (sign-off)            25
+Power, TT, workload             180.23 mW (sign-off)            26
 ==============================  ==============================  ======
 
 1. Views
 ========
 
-``make views`` writes the hand-off views of run 25 to
+``make views`` writes the hand-off views of run 26 to
 build/mvr_trunk_hold/views/, the folder of its hold ECO, and ``make
-views-check`` checks them (it passed on run 25 with 0 misses). The
+views-check`` checks them (it passed on run 26 with 0 misses). The
 trunk is the default clock structure, so ``CLOCK_STRUCTURE=trunk`` may
 be given or left out. The views are listed below.
 
@@ -166,7 +173,7 @@ trunk at the west-edge port: six fixed inverters, through an H-tree,
 to 16 taps, a tree below each tap to the clock gates and their copies,
 and a leaf level to the registers (microarchitecture document, section
 8). ``axi_clk`` keeps a small tree of its own behind a delay chain at
-its port. On run 25 its registers are clocked 20 to 58 ps before the
+its port. On run 26 its registers are clocked 20 to 58 ps before the
 mean ``clk`` register, by the corner and the script (tables below);
 the crossing paths are timed as single-cycle paths at every corner in
 sign-off and pass.
@@ -195,7 +202,7 @@ The insertion delay is the clock arrival at the block's registers,
 counted from the clock port. The parent balances the registers that
 exchange data with the block against it. The project's clock script
 gives the late arrival (5% derate included) at every flip-flop on the
-flow's extracted parasitics, and the figures of run 25 are listed
+flow's extracted parasitics, and the figures of run 26 are listed
 below as mean, with the range in brackets.
 
 ======  ===========================  ===========================
@@ -208,7 +215,7 @@ FF      284.5 (270.4 to 303.2)       226.7 (222.5 to 234.8)
 
 The 18 SRAM clock pins are clocked 382.1 to 461.6 ps after the ``clk``
 port at SS by the same script. Sign-off's own mean register arrival,
-from which the port budgets count, is listed below (run 25, whole
+from which the port budgets count, is listed below (run 26, whole
 sign-off run).
 
 ======  ============  ================
@@ -220,12 +227,12 @@ FF      258.0         214.1
 ======  ============  ================
 
 Sign-off allows a port register to be clocked at most 35.45 ps from
-the mean at SS. Its clock check passed on run 25 with 19.7 ps at the
+the mean at SS. Its clock check passed on run 26 with 19.7 ps at the
 worst port register and 62.8 ps of skew over all ``clk`` registers at
 SS, against 47.8 ps on run 24. The spread of the ``clk`` register
 arrivals in its timing tables is 41.2 ps at TT and 30.4 ps at FF.
 Release 1.1's ``clk`` tree, the tree builder's, was clocked 329.8 ps
-after the port at SS by sign-off's mean (run 18). The trunk of run 25
+after the port at SS by sign-off's mean (run 18). The trunk of run 26
 is clocked about 66 ps later, and the trunks tried for release 1.2
 gave no lower skew at the clock power of release 1.1 (section 10).
 
@@ -261,8 +268,9 @@ Every port, shift   all                         both       2,000        2,979
 ==================  ==========================  =========  ===========  ===========
 
 The minimum input and output delay is 0 ps on every port (section 9).
-Sign-off met setup on every port path with these budgets, with a worst
-slack of +7.22 ps at SS over the whole block (run 25). Another timer
+Sign-off met setup on every port path with these budgets (run 26).
+The worst setup slack of the whole block at SS, +9.73 ps, is on a port
+path, from fill_valid to the fill port's ready register. Another timer
 can choose another reference register, and sign-off read the fill
 port's paths 5 to 7 ps worse than the flow for that reason (run 9).
 
@@ -343,7 +351,7 @@ scan_in[n] to scan_out[n], and its last cell drives scan_out[n] through
 a buffer. A chain that passes from ``axi_clk`` to ``clk`` holds a lockup
 latch at the crossing. Each cell passes its bit on from QN, so a chain
 of an odd number of cells inverts. The 63 ``axi_clk`` flip-flops lead
-chains 9 and 12 to 15. The chains traced in run 25's final netlist by
+chains 9 and 12 to 15. The chains traced in run 26's final netlist by
 the project's scan chain check are listed below.
 
 =========  ============  =======  ==============  ==============
@@ -384,7 +392,7 @@ settled one shift period ahead of the next clock edge. A launch or
 capture at the functional clock with scan_en changing in between is not
 supported.
 
-The scan shift simulation passes through all 16 chains of run 25's
+The scan shift simulation passes through all 16 chains of run 26's
 final netlist (4,115 bits, 0 wrong).
 
 7. Power
@@ -433,11 +441,11 @@ below.
 Figure                                 VDD         VSS         Run
 =====================================  ==========  ==========  ========================
 Limit, all levels together             2.5%        2.5%
-Block's drop from the feed points      1.54%       1.61%       25, sign-off ``ir``
-Left for the levels above              0.96%       0.89%       derived from run 25
-Power at TT, sustained workload        180.1 mW                25, sign-off ``power``
-Macros within it                       130.8 mW                25, sign-off ``power``
-Clock network within it                9.4 mW                  25, sign-off ``power``
+Block's drop from the feed points      1.54%       1.61%       26, sign-off ``ir``
+Left for the levels above              0.96%       0.89%       derived from run 26
+Power at TT, sustained workload        180.2 mW                26, sign-off ``power``
+Macros within it                       130.8 mW                26, sign-off ``power``
+Clock network within it                9.4 mW                  26, sign-off ``power``
 =====================================  ==========  ==========  ========================
 
 The macros carry no power data, so the power and IR figures rest on the
@@ -450,7 +458,7 @@ view gives.
 
 The block's signals use M1 to M7, and M8 and M9 carry only its power
 grid. The LEF abstract obstructs every layer from M1 to M9 over the
-whole outline (views of run 25), so nothing of the parent may route
+whole outline (views of run 26), so nothing of the parent may route
 over the block on M1 to M7, and M8 and M9 hold the block's straps.
 The layers are listed below.
 
@@ -491,16 +499,16 @@ Figure                                     Value                               R
 =========================================  ==================================  ======
 Minimum input and output delay             0 ps
 Hold uncertainty                           8 ps
-Worst hold, FF, both modes                 +6.72 ps, a lane register's data    25
-Worst hold, TT / SS                        +12.16 / +15.58 ps                  25
-Worst hold, SRAM write data / address, FF  +6.82 / +7.02 ps                    25
-Ends under 8 ps at FF, each mode           57 (7 SRAM write data, 3 SRAM       25
-                                           address, 18 scan, 0 port,
+Worst hold, FF, both modes                 +6.72 ps, a lane register's data    26
+Worst hold, TT / SS                        +12.16 / +15.58 ps                  26
+Worst hold, SRAM write data / address, FF  +6.82 / +7.02 ps                    26
+Ends under 8 ps at FF, each mode           57 (7 SRAM write data, 3 SRAM       26
+                                           address, 17 scan, 1 port,
                                            29 functional)
 =========================================  ==================================  ======
 
 A parent that times the block flat reads hold inside a block 4 to 6 ps
-worse than the block alone. Releases 1.1 to 1.3 therefore keep at least
+worse than the block alone. Releases 1.1 to 1.4 therefore keep at least
 6 ps of hold at every end of the block in sign-off, in both modes and at
 every corner. Release 1.0 kept +4.3 ps at a row macro's write data, and its
 SPEF left out the via resistances, which read that end 2.5 ps better
@@ -512,60 +520,85 @@ block, reads that one model, derated by 10% early and by 330 / 218
 late, so that the clock to output is the specification's SS budget of
 330 ps against the typical 218 ps. The constraints hold no corner, so
 TT and FF are timed with 330 ps as well, which is pessimistic there.
-On run 25 the project's SRAM path check times every read path at SS
-with 330 ps on the flow's parasitics and finds the least setup slack,
-+8.6 ps, at the tag macros (run record on the unorm formats, section
-3).
+On run 26 the project's SRAM path check (run record on the unorm
+formats, section 3) times every read path at SS with 330 ps on the
+flow's parasitics and finds the least setup slack, +13.7 ps, at the
+tag macros.
 Every figure that rests on the SRAM timing, such as the setup of the
 SRAM read paths and the hold of the SRAM write data, is an estimate.
 
 10. Open items and limitations
 ==============================
 
-The block is signed off on run 25, release 1.3's layout (whole
+The block is signed off on run 26, release 1.4's layout (whole
 sign-off run with ``--record`` and release run, both SIGNOFF PASS;
-release notes, section 1.2). Figures marked 18 are of items that run 25 keeps unchanged, as
-stated in the sections above. The ``clk`` skew at SS is worse than on
-run 24, at 62.8 ps against 47.8 ps, after the new placement. The
-insertion and the number of hold cells are further from their aims
-than on run 24 as well, and no new clock structure was tried for
-release 1.3 (run record on the unorm formats, sections 5 and 6).
+Insulator-MVR releases, section 1.2). Figures marked 18 are of items
+that run 26 keeps unchanged, as stated in the sections above. The
+``clk`` skew at SS is worse than on run 24, at 62.8 ps against 47.8 ps,
+after release 1.3's placement, which run 26 keeps. The insertion and
+the number of hold cells are further from their aims than on run 24 as
+well, and the clock structure was not changed for release 1.3 or 1.4
+(run record on the unorm formats, sections 5 and 6, and run record on
+release 1.2's setup and power targets, section 2).
 The open items and known limitations are listed below.
 
 ===  ================================================  ==============================  ======
 No.  Item                                              Figure                          Run
 ===  ================================================  ==============================  ======
-1    The DRC deck judges a sample of windows in each   113 of 561 windows a run,       25
+1    The DRC deck judges a sample of windows in each   113 of 561 windows a run,       26
      run. Two more draws are recorded in the run       0 markers in judged rules
      record on the sign-off of run 18.
-2    DRC markers in rules that stock blocks break      161,511 markers in 14 rules     25
+2    DRC markers in rules that stock blocks break      161,511 markers in 14 rules     26
      too are not judged.
-3    LVS traces the GDS's metal to the cells' pins;    7 of 7 items passed             25
+3    LVS traces the GDS's metal to the cells' pins;    7 of 7 items passed             26
      the kit has no LVS deck and no device is
      extracted.
-4    Antenna rules are not checked, because the kit    not applicable                  25
+4    Antenna rules are not checked, because the kit    not applicable                  26
      has none.
-5    Hold keeps 6 ps for flat timing at the parent;    +6.72 ps at FF; 57 ends under   25
+5    Hold keeps 6 ps for flat timing at the parent;    +6.72 ps at FF; 57 ends under   26
      ends near it are listed in section 9.             8 ps in each mode
-6    Clock skew over all registers is above the        62.8 ps at SS (sign-off),       25
+6    Clock skew over all registers is above the        62.8 ps at SS (sign-off),       26
      plan's 30 ps.                                     worse than run 24's 47.8 ps
-7    ``clk`` insertion is above the aim of 300 ps at   480.8 ps at SS, 461.6 ps at     25
+7    ``clk`` insertion is above the aim of 300 ps at   480.8 ps at SS, 461.6 ps at     26
      the farthest register (section 3).                an SRAM clock pin
-8    Hold cells are above the aim of 2,000.            2,979, 847 of them at SRAM      25
+8    Hold cells are above the aim of 2,000.            2,979, 847 of them at SRAM      26
                                                        write data
-9    The GDS holds no layout of the SRAM macros,       18 macros                       25
+9    The GDS holds no layout of the SRAM macros,       18 macros                       26
      only their outline and pins.
-10   SRAM timing is typical only, derated late to      330 ps clock to output late,    25
+10   SRAM timing is typical only, derated late to      330 ps clock to output late,    26
      330 ps clock to output at every corner, and       10% early, 5 or 2 mW a macro
      macro power is estimated (section 9).
 11   scan_en paths are timed only by the layout        7 ``clk`` or 3 ``axi_clk``      all
      flow's constraints, not by sign-off.              cycles of setup
-12   Timers differ in the reference register they      delivered ones within 1.3 ps    25
+12   Timers differ in the reference register they      delivered ones within 1.3 ps    26
      choose, which moves port slack.                   of the mean at every corner
-13   The Liberty views' clock-to-output arcs are at    5% at the parent                25
+13   The Liberty views' clock-to-output arcs are at    5% at the parent                26
      nominal delay and take the parent's derate.
-14   The block is larger than the plan's estimate.     101,336 placed cells against    25
+14   The block is larger than the plan's estimate.     101,336 placed cells against    26
                                                        about 76,000
+15   Release 1.2's power target of 178.47 mW or        180.23 mW at TT on the          26
+     less is missed. The unorm arithmetic of release   workload (sign-off), target
+     1.3 added 4,733 synthesized cells, and the        missed
+     power step cannot change enough SLVT cells to
+     LVT. An SLVT cell draws 10 to 17% more internal
+     energy than its LVT twin, and all SLVT
+     combinational cells of run 25 drew 7.05 mW, so
+     about 1 mW at most could be saved that way (run
+     record on release 1.2's setup and power
+     targets, section 2).
+16   Release 1.2's clock network power target, below   9.41 mW (sign-off), target      26
+     9.33 mW, is missed. The clock structure is that   missed
+     of run 24, built on release 1.3's placement,
+     with 534 clock gates and copies against 515
+     (run record on release 1.2's setup and power
+     targets, section 2).
+17   Sign-off's rtl check (RTL against the             70,302 of 70,303 points         26
+     synthesized netlist) proves 70,302 of 70,303      proved, 0 differences in 64
+     compare points and rests the last one (lane 0,    random runs; routed netlist
+     normal unit, corner 0, component 2,               EQUIVALENT
+     ``normal_q[24]``) on 20,000 random cycles. The
+     project's own equivalence proof of the routed
+     netlist against the RTL is complete.
 ===  ================================================  ==============================  ======
 
 The run record on the lean clock trunk (section 7) gives the best

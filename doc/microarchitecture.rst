@@ -400,7 +400,9 @@ them once the paths meet. A step between the skew step and the hold
 ECO (eco/power.tcl) reads the layout on extracted wires and gives each
 SLVT cell off the clock network its LVT twin, which has the same
 footprint and pins, in rounds from the most setup slack at SS down to
-22 ps. After each round the ends under 12 ps of setup at SS take back
-the SLVT flavour of the cells given LVT on their paths. No cell moves
-and no wire changes. The cells that the step changed are listed in
-the layout's reports/power_cells.txt.
+22 ps. Every end keeps 12 ps of setup at SS, and an end that starts
+under it keeps its own starting setup. After each round the ends that
+fall under what they keep take back the SLVT flavour of the cells
+given LVT on their paths. No cell moves and no wire changes. The cells
+that the step changed are listed in the layout's
+reports/power_cells.txt.

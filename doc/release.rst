@@ -12,9 +12,114 @@ as one flat ASAP7 block at 1.41 GHz, with 18 SRAM macros and three
 reconstruction lanes. A release is named by the commits that define it.
 The repository holds no tags. Releases 1.0 to 1.2 share the RTL before
 the formats of release 1.3, and their make targets below build them at
-commit 1f2f7a0.
+commit 1f2f7a0. Release 1.3 is rebuilt at commit cf47505.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is run 26 of the run table: release 1.3's RTL and routed
+layout with a mended power step after routing. An end that starts the
+step under its 12 ps setup margin now keeps its own starting setup,
+and every other end keeps 12 ps, so the lanes keep the setup that the
+step spent on run 25. It meets release 1.2's setup target of +8.95 ps
+at SS again, and the sign-off configuration holds that goal again.
+Release 1.2's power and clock network power targets stay missed
+(section 1.3). Synthesis, placement, clock tree and routing are those
+of run 25 (clock stage DEF a98d08e3, finish DEF 0b26f83b), so ports,
+pins, outline and interface timing do not change.
+
+1.1 Content
+-----------
+
+The release is defined by the commits below.
+
+======================  ==========  ==============================================
+Item                    Commit      Note
+======================  ==========  ==============================================
+Power step              0e26ec9     ends under 12 ps of setup keep their own
+Sign-off configuration  550da1b     setup goal of +8.95 ps at SS again; power
+                                    goal not held, said so
+Layout (run 26)         550da1b     ``make hold``, final DEF d9386baf
+Sign-off record         4657007     runs/signoff.csv, rows ``mvr_trunk``
+Release notes           this one    the commit that adds release 1.4 here
+======================  ==========  ==============================================
+
+The layout is built in build/mvr_trunk and build/mvr_trunk_hold by
+``make``; ``make views`` and ``make views-check`` work on it. Release
+1.3's layout (run 25) is rebuilt at commit cf47505.
+
+1.2 Sign-off
+------------
+
+The whole run with ``--record`` was ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in a clean clone of commit
+550da1b with an empty build folder and an empty HOME (signoff 1.6d). It
+built run 26 with the clock stage and finish DEFs of run 25 (a98d08e3,
+0b26f83b) and the final DEF d9386baf, and ended in ``SIGNOFF PASS
+mvr_trunk: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`` with goals 6 of 6, writing the ``mvr_trunk`` rows of
+runs/signoff.csv (commit 4657007). Every own check and the views check
+passed after it, and make ended after 93 minutes.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=8`` in a clean clone of commit 4657007 with an empty build
+folder and an empty HOME, rebuilt run 26 byte for byte (final DEF
+d9386baf) and ended in ``SIGNOFF PASS mvr_trunk: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` (record 16 of 16,
+release true, nothing unrun); every own check and the views check
+passed after it, and make ended without an error after 91 minutes.
+
+The main figures are listed below against release 1.3's run 25. Hold
+cells are counted by scripts/hold_cells.py, the SLVT share by the Vt
+check and the insertion by the clock report; every other figure is
+sign-off's.
+
+==============================  ==================  ==================
+Figure                          Run 25              Run 26
+==============================  ==================  ==================
+Setup WNS, func, SS             +7.22 ps            +9.73 ps
+SRAM read paths at 330 ps, SS   +8.6 ps             +13.7 ps
+Hold WNS, FF, both modes        +6.72 ps            +6.72 ps
+Hold WNS, TT / SS               +12.16 / +15.58 ps  +12.16 / +15.58 ps
+clk skew, SS                    62.8 ps             62.8 ps
+clk insertion, farthest, SS     480.8 ps            480.8 ps
+Port register skew, clk, SS     19.7 ps             19.7 ps
+Power, TT, workload             180.14 mW           180.23 mW
+Clock network power, TT         9.41 mW             9.41 mW
+Static IR drop, VDD / VSS       1.54% / 1.61%       1.54% / 1.61%
+Cells, placed                   101,336             101,336
+Hold cells                      2,979               2,979
+SLVT share                      15.4%               16.5%
+==============================  ==================  ==================
+
+1.3 Open items
+--------------
+
+The release has no open sign-off item, and signoff/pending is empty.
+Five of release 1.2's targets are missed on run 26, and the release's
+sign-off configuration does not hold release 1.2's power goal. The
+misses are listed below. The causes of the last two are in the run
+record on release 1.2's setup and power targets (section 2), and those
+of the clock targets in the run record on the lean clock trunk
+(section 7).
+
+- ``clk`` skew at SS is 62.8 ps against 30 ps, insertion at the
+  farthest register 480.8 ps against 300 ps, and there are 2,979 hold
+  cells against 2,000, each further off than on run 24.
+- Power at TT on the workload is 180.23 mW against 178.47 mW, because
+  the unorm arithmetic of release 1.3 adds 4,733 cells and the flavour
+  step can save about 1 mW at most.
+- Clock network power at TT is 9.41 mW against below 9.33 mW, from run
+  24's clock structure on release 1.3's placement.
+
+Setup at SS now rests on the fill port's ready register, which the
+flow's two-corner sessions read about 3 ps worse than sign-off.
+
+The limitations of the earlier releases stand, and the integration
+notes list them (section 10).
+
+
+2. Release 1.3
 ==============
 
 Release 1.3 is run 25 of the run table: the RTL with displacements
@@ -27,7 +132,7 @@ release: the results of the block change, the ports and the interface
 timing do not. The 615 signal pins and the die of run 25 equal those of
 release 1.2's pin stage.
 
-1.1 Content
+2.1 Content
 -----------
 
 The release is defined by the commits below.
@@ -56,7 +161,7 @@ The layout is built in build/mvr_trunk and build/mvr_trunk_hold by
 ``make``; ``make views`` and ``make views-check`` work on it. The
 layouts of releases 1.0 to 1.2 are no longer built from this RTL.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The whole run with ``--record`` was ``make signoff
@@ -104,20 +209,32 @@ Hold cells                      2,784               2,979
 SLVT share                      6.9%                15.4%
 ==============================  ==================  ==================
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The release has no open sign-off item, and signoff/pending is empty.
-Release 1.2's clock targets are missed by more than on run 24: ``clk``
-skew at SS 62.8 ps against 30 ps, insertion at the farthest register
-480.8 ps against 300 ps, and 2,979 hold cells against 2,000. Power is
-2.6 mW above release 1.2's, because the power step worked from 7.13 ps
-of setup instead of 12 ps and the arithmetic grew. The limitations of
-the earlier releases stand, and the integration notes list them
-(section 10).
+Six of release 1.2's targets are missed on run 25, and the release's
+sign-off configuration does not hold release 1.2's setup and power
+goals. The misses are listed below, with their causes in the run
+record on release 1.2's setup and power targets (sections 1 and 2).
+
+- ``clk`` skew at SS is 62.8 ps against 30 ps, insertion at the
+  farthest register 480.8 ps against 300 ps, and there are 2,979 hold
+  cells against 2,000, each further off than on run 24.
+- Setup at SS is +7.22 ps against +8.95 ps. The power step kept the
+  worst setup at its start, +7.13 ps at the fill port's ready
+  register, at every end. Release 1.4 meets this target again.
+- Power at TT on the workload is 180.14 mW against 178.47 mW, because
+  the unorm arithmetic adds 4,733 cells and fewer SLVT cells were given
+  their LVT twin.
+- Clock network power at TT is 9.41 mW against below 9.33 mW, from the
+  same clock structure on the new placement.
+
+The limitations of the earlier releases stand, and the integration
+notes list them (section 10).
 
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is run 24 of the run table: the block laid out again on the
@@ -129,9 +246,9 @@ RT core's floorplan and abstract do not change. It is a clock and
 power job: the clock network draws 9.29 mW against 9.33 mW and the
 block 177.50 mW against 178.47 mW, with more setup margin (+12.04 ps
 against +8.95 ps) and hold kept above 6 ps (+6.44 ps at FF). Three of
-its clock targets are not met (section 2.3).
+its clock targets are not met (section 3.3).
 
-2.1 Content
+3.1 Content
 -----------
 
 The release is defined by the commits below.
@@ -162,7 +279,7 @@ byte for byte (ECO DEF 27c33a68, final DEFs c75c594b and c445f607).
 into build/mvr_trunk_hold/views, and ``make CLOCK_STRUCTURE=trunk
 views-check`` checks them (integration notes, section 1).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The whole run with ``--record`` was ``signoff run
@@ -218,7 +335,7 @@ Wire                            829,154 um          807,050 um
 
 n/r: not kept for run 19.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The release has no open sign-off item, and signoff/pending is empty.
@@ -239,7 +356,7 @@ The limitations of release 1.1 stand, and the integration notes list
 them (section 10).
 
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is run 19 of the run table, a hold ECO on release 1.0's
@@ -248,7 +365,7 @@ of hold in sign-off, in both modes and at every corner, where run 18
 kept +4.3 ps at FF (run record on the hold ECO). Logic, placement,
 clock tree and pins are those of run 18.
 
-3.1 Content
+4.1 Content
 -----------
 
 The release is defined by the commits below.
@@ -274,7 +391,7 @@ via resistances, the extraction that sign-off makes, where release 1.0
 shipped the layout tool's, which leaves them out (integration notes,
 section 1).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The whole run with ``--record`` was ``make signoff
@@ -296,7 +413,7 @@ README's: hold +6.75 ps at FF in both modes (+9.02 TT, +12.63 SS),
 setup +8.95 ps at SS, frozen 17 cells added, 0 moved, 31 nets
 rerouted. Commits after d649b1d change documents only.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The release has no open sign-off item, and signoff/pending is empty.
@@ -304,12 +421,12 @@ The limitations of release 1.0 below stand, but for hold, and the
 integration notes list them (section 10).
 
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is routed run 18 of the run table in runs/.
 
-4.1 Content
+5.1 Content
 -----------
 
 The release is defined by the commits below.
@@ -333,7 +450,7 @@ the filled and merged GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlists for timing and for LVS, the SPEF and the stand-alone SDC of
 both modes.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Two whole runs of the sign-off command judged run 18, both in the
@@ -368,7 +485,7 @@ netlist, the Vt share, the clock report at SS, TT and FF, the scan
 shift simulation through all 16 chains, the equivalence proof of the
 routed netlist, the floorplan check and the views check.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The release has no open sign-off item, and signoff/pending is empty.

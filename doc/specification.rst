@@ -488,8 +488,8 @@ hold repair and the ECO stage, the routed block of run 18 holds 94,889
 cells besides its taps and the fill, 2,775 of them hold buffers.
 Release 1.2's run 24, with the clock trunk and a hold ECO, holds 95,566
 placed cells, 2,784 of them hold cells. The unorm RTL of release 1.3
-synthesizes to 88,848 cells with 22,685 flip-flops, and its run 25
-holds 101,336 placed cells, 2,979 of them hold cells.
+synthesizes to 88,848 cells with 22,685 flip-flops, and its runs 25
+and 26 hold 101,336 placed cells, 2,979 of them hold cells.
 
 10. Sign-off
 ============
@@ -502,8 +502,10 @@ on the sign-off of run 18). Release 1.1 (run 19, a hold ECO on run 18)
 and release 1.2 (run 24, the same RTL laid out again with a clock
 trunk) were signed off in the same way, each with a whole run with
 ``--record`` and a release run. Release 1.3 (run 25, the RTL with the
-unorm formats laid out with the flow of release 1.2) was signed off
-the same way (Insulator-MVR releases, sections 1 to 3).
+unorm formats laid out with the flow of release 1.2) and release 1.4
+(run 26, run 25's routed layout with the power step after routing
+mended) were signed off the same way (Insulator-MVR releases, sections
+1 to 4).
 
 11. RTL freeze
 ==============

@@ -55,6 +55,7 @@ Run  Date        Stage   WNS (SS)  TNS     Hold (FF)  Overflow  DRC  Cells    SL
 23   2026-12-23  hold    +13.1     0       +6.7       n/a       0    95,622   19.9%  65.8%
 24   2026-12-23  hold    +12.0     0       +6.8       n/a       0    95,566   6.9%   65.3%
 25   2026-12-24  hold    +6.4      0       +6.7       n/a       0    101,336  15.4%  66.5%
+26   2026-12-24  hold    +6.4      0       +6.7       n/a       0    101,336  16.5%  66.5%
 ===  ==========  ======  ========  ======  =========  ========  ===  =======  =====  =====
 
 2. Runs
@@ -169,6 +170,13 @@ The runs are described below, with what changed from the one before.
     ``--record``, SIGNOFF PASS): setup +7.2 ps at SS, hold +6.7 ps at
     FF, power 180.14 mW, skew 62.8 ps at SS, 2,979 hold cells, SRAM
     read paths +8.6 ps at 330 ps. Release 1.3's layout.
+26. Run 25's routed layout with the power step mended: an end under
+    its 12 ps setup margin at the start keeps its own setup, every
+    other end 12 ps (run record on release 1.2's setup and power
+    targets, with three trials before it that were not kept). Sign-off
+    (whole run with ``--record``, SIGNOFF PASS): setup +9.7 ps at SS,
+    hold +6.7 ps at FF, power 180.23 mW, clock network 9.41 mW, SRAM
+    read paths +13.7 ps at 330 ps. Release 1.4's layout.
 
 3. Sign-off
 ===========
@@ -179,10 +187,26 @@ runs of runs 14 to 16 in the history of this file, and on the sign-off
 of run 18 (release 1.0). Figures that rest on the SRAMs' timing views
 are estimates, because those views are typical only. The picture
 runs/layout.png shows run 19, drawn by ``make hold`` at commit
-1f2f7a0, and runs/layout_trunk.png shows run 25 with its trunk and
+1f2f7a0, and runs/layout_trunk.png shows run 26 with its trunk and
 taps, drawn by ``make hold``.
 
-Run 25 is judged by signoff/mvr_trunk.toml. Its whole run with
+Run 26 is judged by signoff/mvr_trunk.toml. Its whole run with
+``--record`` was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``
+in a clean clone of commit 550da1b with an empty build folder and an
+empty HOME. It built run 26 (final DEF d9386baf), wrote the
+``mvr_trunk`` rows of runs/signoff.csv (commit 4657007) and ended in
+``SIGNOFF PASS mvr_trunk: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, with goals 6 of 6; every own check
+and the views check passed after it. The release run, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=8`` in a clean clone of commit 4657007 with an empty build
+folder and an empty HOME, rebuilt run 26 byte for byte (final DEF
+d9386baf) and ended in ``SIGNOFF PASS mvr_trunk: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` (record 16 of 16,
+release true, nothing unrun); every own check and the views check
+passed after it, and make ended without an error after 91 minutes.
+
+Run 25 below was built and judged at commit 86e09e5 and is rebuilt at
+commit cf47505, which judges it with ``make signoff``. Its whole run with
 ``--record`` was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``
 in a clean clone of commit ee42111 with an empty build folder and an
 empty HOME. It rebuilt run 25 byte for byte (final DEF a6b3fabb), wrote
